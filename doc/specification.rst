@@ -1,0 +1,382 @@
+..
+   ----------------------------------------------------------------------
+   specification.rst
+   Design specification of Vasteras-LSD
+   ----------------------------------------------------------------------
+
+============================
+Vasteras-LSD Specification
+============================
+
+.. sectnum::
+
+Design
+======
+
+Vasteras-LSD is a soft-output list sphere detector for one 100 MHz carrier of
+a 5G uplink turbo receiver with four layers at 64-QAM. It is implemented in
+ASAP7 and runs at 800 MHz (1.25 ns) from one clock, ``clk``. Eight identical
+engine partitions (``lsd_engine``) each hold three 64x256 SRAMs. The top level
+(``lsd_top``) holds the ingress parser, the vector scheduler and the crossbar,
+and places the eight engines as hardened blocks.
+
+The subsystem accepts at most one vector every 4 cycles and returns its 24
+extrinsic LLRs exactly *L* cycles after the vector was accepted, where *L* is
+configured in-band and lies between L_min = 170 and 320 cycles. Every bank
+access from the crossbar takes 7 cycles for every engine. Ports, word formats
+and ordering rules are specified in the Vasteras-LSD Interface document.
+
+The main figures are given in the next table.
+
+==========================================  =====================
+item                                        value
+==========================================  =====================
+clock                                       800 MHz, one domain
+vector rate                                 one every 4 cycles
+output latency *L*                          170 to 320 cycles
+node budget *B*                             8 to 32 expansions
+candidate list length ``LIST_SIZE``         12 (8 to 16)
+engines                                     8, each with 3 SRAMs
+planned cells                               28,000 per engine, 12,000 top
+==========================================  =====================
+
+Names
+=====
+
+The names in the next table are used in the RTL, the constraints, the flow and
+the sign-off configuration.
+
+===========================  ================================================
+item                         name
+===========================  ================================================
+levels and modules           ``lsd_top``, ``lsd_engine``
+engine instances             ``u_engine_0`` to ``u_engine_3`` (north row, west
+                             to east), ``u_engine_4`` to ``u_engine_7`` (south
+                             row, west to east)
+clock port and SDC clock     ``clk`` in both modes
+modes                        ``func`` (1.25 ns), ``shift`` (10 ns)
+reset                        ``rst_n``, active low, synchronous
+top port prefixes            ``chan_``, ``vec_``, ``llr_``, ``scan_``
+engine port prefixes         ``bank_wr_``, ``bank_rd_``, ``scan_``
+===========================  ================================================
+
+Engine *e* stands in column *e* mod 4.
+
+Detection algorithm
+===================
+
+This section defines the function of one search exactly. The reference model
+(model/) implements it, and the RTL must give the same result word for every
+input.
+
+Real-valued problem
+-------------------
+
+The complex 4x4 problem is decomposed into 8 real dimensions *r* = 0 to 7, in
+the order of the vector word (Re q1, Im q1, ..., Im q4). The real upper
+triangular matrix T has, for complex rows *i* and columns *j* > *i* (1-based)
+with real row and column indices 2(*i*-1) and 2(*j*-1):
+
+======================================  ===================
+entry                                   value
+======================================  ===================
+T[2i-2][2i-2] and T[2i-1][2i-1]         d_i
+T[2i-2][2i-1]                           0
+T[2i-2][2j-2] and T[2i-1][2j-1]         Re r_ij
+T[2i-2][2j-1]                           -Im r_ij
+T[2i-1][2j-2]                           Im r_ij
+======================================  ===================
+
+Entries below the diagonal are zero. Each dimension takes one of the 8-PAM
+values *v* = 2 *x* - 7 for the index *x* = 0 to 7. The index is Gray coded as
+*g* = *x* xor (*x* >> 1), and bit *j* of *g* is LLR bit 3 *r* + *j*.
+
+Tree and metrics
+----------------
+
+The search tree has 8 levels. Level *l* = 8 (top) to 1 (leaves) fixes
+dimension *r* = *l* - 1. The root is taken as level 9 and fixes nothing. A node
+at level *l* fixes the values *v_c* for every *c* >= *l* - 1.
+
+Expanding a node at level *l* gives its 8 children at level *l* - 1, which fix
+dimension *r* = *l* - 2. All arithmetic below is exact integer arithmetic:
+
+- The interference is I = sum of T[r][c] * v_c over the fixed *c* > *r*, and
+  b = y_r - I.
+- For each child index *x*, e = b - T[r][r] * (2 *x* - 7),
+  m = min(|e|, 2047) and the distance increment is (m * m) >> 8.
+- The penalty of the child is the sum, over its three bits, of A_k if the bit
+  is 1 and A_k > 0, of -A_k if the bit is 0 and A_k < 0, and of 0 otherwise,
+  with *k* = 3 *r* + *j*.
+- The child's metric is min(parent metric + increment + penalty, 32767). The
+  root's metric is 0.
+
+The children are ranked by metric, and on equal metric by index *x*, so rank
+0 is the best child. This is the Schnorr-Euchner order with the max-log
+a-priori penalty included.
+
+Node store
+----------
+
+Each level *l* = 8 to 2 has a store for siblings at that level. The per-level
+limits follow the restricted node storing of the reference paper on restricted
+list updating and node storing (section 4.2): its 64-8-4-4 setting for the
+four complex levels is mapped to the two real levels of each complex level, as
+given in the next table.
+
+=================  ===  ===  ===  ===  ===  ===  ===  ========================
+real level         8    7    6    5    4    3    2    1
+=================  ===  ===  ===  ===  ===  ===  ===  ========================
+stored siblings    7    7    3    3    2    2    2    none, 4 leaves to the list
+=================  ===  ===  ===  ===  ===  ===  ===  ========================
+
+These are 26 entries per search. An entry holds the metric and the index of
+the node. Expanding a node at level *l* >= 3 replaces the store of level
+*l* - 1 with the children of ranks 1 to the level's limit whose metric is
+below the radius, in rank order. All stores below it are empty at that time.
+
+Candidate list and radius
+-------------------------
+
+The candidate list holds up to ``LIST_SIZE`` leaves, each with its metric (its
+distance) and its 24 bits, in ascending order of distance. Expanding a node at
+level 2 gives 8 leaves, and those of ranks 0 to 3 are merged into the list:
+the new list is the first ``LIST_SIZE`` entries of the merge of the old list
+and the four leaves, where on equal distance an old entry comes before a new
+leaf and the leaves keep their rank order. This is the restricted list update
+of the reference paper (section 4.1) with four leaves.
+
+The radius is infinite while the list holds fewer than ``LIST_SIZE`` entries,
+and is then the distance of its last entry. Expansion *k* of a search
+(*k* = 0 to *B* - 1) uses the radius of the list after the merges of
+expansions 0 to *k* - 2, so the radius is one expansion late. Expansions 0 and
+1 use an infinite radius.
+
+Search
+------
+
+A search runs exactly *B* expansions, numbered from 0. Expansion 0 expands the
+root. Each expansion *k* >= 1 expands one node, chosen as follows:
+
+1. If expansion *k* - 1 expanded a node at level *l* >= 3 and its rank-0 child
+   has a metric below the radius of expansion *k* - 1, that child is expanded
+   (descent).
+2. Otherwise the node is taken from the store: the deepest level (lowest *l*)
+   whose store holds an entry with a metric below the radius of expansion *k*
+   is chosen, and its first remaining entry is removed and expanded. Entries
+   at lower levels are left behind; their metrics are not below the radius,
+   so they are never chosen later.
+3. If neither applies, the search has finished, and expansion *k* and every
+   later expansion of the search are idle.
+
+A stored or descended node is expanded with the values of its ancestors on
+the current path. Because the stores below a newly expanded node are empty,
+every entry in the store of level *l* is a sibling of the path's node at level
+*l*.
+
+LLR computation
+---------------
+
+After the *B* expansions, the LLR of bit *k* is computed from the list. D1 is
+the smallest distance of an entry with bit *k* = 1, and D0 that of an entry
+with bit *k* = 0. If no entry has bit *k* = 1, E_k = +127. If none has bit
+*k* = 0, E_k = -127. Otherwise, with t = (D1 - D0) - A_k and the scaling *S*,
+E_k = min(max(floor(*S* * t / 16), -127), 127).
+
+Distances and a-priori LLRs are in the same units, so the bit's own penalty
+cancels exactly: with a prior of +8 on a bit and a channel neutral for it,
+D1 - D0 = 8, and E_k = 0 at every scaling.
+
+Units and pipeline
+==================
+
+Top level
+---------
+
+The units of ``lsd_top`` are given in the next table, one module per file.
+
+=====================  =====================================================
+unit                   function
+=====================  =====================================================
+``lsd_reset_pipe``     two reset stages, then two matching stages for the top
+``lsd_ingress``        west port registers, frame counter, vector numbering,
+                       configuration clamping and hold, request register
+``lsd_scheduler``      acceptance times of vectors in flight, result reads at
+                       *a* + *L* - 7, LLR valid pipeline
+``lsd_xbar_hop``       one spine hop register of the request bus
+``lsd_return_hop``     one return-chain hop register (OR of two words)
+``lsd_response``       response register driving ``llr_data``
+``lsd_clock_gate``     clock-gate wrapper on ``ICGx1_ASAP7_75t_L``
+=====================  =====================================================
+
+The ingress registers both west ports at the pins (cycle *a* + 1) and forms
+one write request per cycle in the request register (cycle *a* + 2). A vector
+accepted in phase 0 occupies the request register's vector slot, and channel
+words accepted in phases 1 and 2 occupy the two channel slots. Phase 3 carries
+no write. A channel word is written to the channel bank of every engine. A
+configuration write uses the vector slot.
+
+Crossbar
+--------
+
+The crossbar is systolic, with one stage per engine column. The request
+register drives a bus of 270 bits (write select, address and data, and read
+address) with one write enable and one read enable per engine. Column 0 takes
+the request from the request register, and a hop register in the spine at
+each of columns 1 to 3 passes it one column east per cycle, so column *c*
+holds the request in cycle *t* + *c*. The engine holds it for 3 cycles (input
+register, SRAM, output register). A return chain along the north strip and one
+along the south strip OR each column's word into a hop register one column
+further east, and the response register in the east strip takes the OR of
+both chains. An engine in column *c* therefore returns its word through
+4 - *c* hops, and every bank access takes 7 cycles from the request register
+to the response register.
+
+Engine
+------
+
+Each engine contains the units given in the next table.
+
+=====================  =====================================================
+unit                   function
+=====================  =====================================================
+``lsd_bank_port``      input and output registers at the pins, SRAM port
+                       multiplexers with crossbar priority
+``lsd_sram_bank``      wrapper on one ``fakeram7_64x256``; three instances
+                       ``u_channel_bank``, ``u_vector_bank``, ``u_result_bank``
+``lsd_loader``         channel read in the vector-write cycle, vector read,
+                       real-valued problem, spare context of the next slot
+``lsd_expand``         four-stage expansion pipeline, one expansion a cycle
+``lsd_node_store``     restricted node store per level and search slot
+``lsd_cand_list``      ``LIST_SIZE`` entries per slot, four-leaf merge
+``lsd_llr_unit``       24 max-log extrinsic LLRs, scaling and saturation
+``lsd_sequencer``      slot assignment, budget count, result write
+=====================  =====================================================
+
+When a vector write reaches the engine's input register, the engine reads the
+channel bank at the vector's channel index in that same cycle, which the
+crossbar never uses for a channel write. The loader reads the vector bank in
+the next cycle, which the crossbar never uses either.
+
+Four searches (slots 0 to 3) occupy the four stages of the expansion pipeline
+in turn. The node recurrence closes in four cycles: select and cancel, child
+distances, penalties and ordering, store and path update. The interference is
+carried as partial sums per level on the path, so no stage adds more than one
+product to a sum. A search always runs exactly *B* expansions, one every 4
+cycles, so at *B* = 32 an engine finishes one vector every 32 cycles and the
+eight engines one every 4 cycles. The list merge runs beside the recurrence,
+and the radius that it returns is one expansion late (section 3.4).
+
+The LLR unit takes a finished list from a slot and computes the 24 LLRs of
+section 3.6. The engine writes the result word with its tag to the result bank
+at the vector's address, in a cycle that the crossbar does not use.
+
+Latency
+=======
+
+The next table gives the latency of one vector at the largest budget. A
+vector accepted in cycle *a* is written to engine column *c* in cycle
+*w* = *a* + 3 + *c*.
+
+=================================================  ========
+step                                               cycles
+=================================================  ========
+west port register to request register             2
+request register to the engine's input register    1 + *c*
+loader: channel read, vector read, context fill    at most 8
+wait for the search slot                           at most 4
+search at a budget of 32                           128
+list drain and LLR unit                            at most 16
+result write in a free cycle                       at most 4
+=================================================  ========
+
+The engine writes the result no later than cycle *w* + 160. The scheduler
+places the result read in the request register in cycle *a* + *L* - 7, so the
+engine reads the result bank in cycle *a* + *L* - 6 + *c* = *w* + *L* - 9.
+The read follows the write for *L* - 9 > 160, which gives L_min = 170.
+
+Reset, clock gating and scan
+============================
+
+``rst_n`` is registered at the top and again in every engine, with the same
+number of stages on every path (Interface, section 6). Only control registers
+have a reset. Datapath registers and the SRAM contents have none.
+
+Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the wrapper
+``lsd_clock_gate``, with the test enable on ``scan_en``. They gate the slot
+contexts, candidate lists, LLR unit registers and the top's configuration. A
+gate in front of a register with a reset value is also enabled while the reset
+is active, because a synchronous reset loads nothing through a closed gate.
+
+Every flip-flop is a scan flip-flop. Each engine has 4 chains and the top 4,
+stitched by placement in the flow. The scan ports are declared in the RTL of
+both levels, with the scan outputs tied low there. No reset or clock is
+bypassed in test, because none is generated inside the design.
+
+Timing
+======
+
+Timing is closed at the slow corner (SS, 0.63 V, 100 C) with 5% OCV for setup
+and hold, and at the fast corner (FF) for hold, with a clock uncertainty of
+40 ps for setup and 10 ps for hold. The west inputs have an input delay of
+500 ps and the east outputs an output delay of 625 ps, both from the mean
+clock arrival at the registers. Every port is driven by a ``BUFx2_ASAP7_75t_L``
+and loaded with 10 fF. In shift mode the scan ports use 40% of the period for
+input delay and 50% for output delay. No multicycle or false path is set
+inside the clock domain.
+
+The engine's bank port is registered at the pins on both sides, and every top
+hop spans one column, so one set of engine port budgets holds for all eight
+placements. The budgets are derived in the Vasteras-LSD Flow document.
+
+Floorplan
+=========
+
+The top is a rectangle of about 4:3, wider west to east. The eight engines
+stand in two rows of four. The spine between the rows is 12 um wide and the
+three channels between neighbouring columns in each row are 10 um wide, so
+every gap between two engines is at most 12 um. The spine carries the request
+bus and holds the hop registers of columns 1 to 3. A strip of about 12 um
+between each row and the die's north or south edge carries that row's return
+chain and holds its hop registers. A strip of about 25 um on the west edge
+holds the west port registers, the ingress and the scheduler, and a strip of
+about 15 um on the east edge holds the response register. The top's cells are
+placed only in these strips and channels.
+
+Horizontal routing sets these widths, because over an engine the top has
+only M7, which is vertical. A 12 um spine offers about 250 tracks on M4 and
+187 on M6, against about 290 request and control wires, so the return buses
+(209 wires each) run in the outer strips and not in the spine.
+
+The north engines are placed R0 and the south engines MX, so each engine's
+request pins face the spine and its ``bank_rd_data`` pins face the outer
+strip, in the same order west to east. Engine pins are on M5. The three SRAMs
+stand in one column along the engine's east edge with their pins facing the
+logic, the channel and vector banks nearest the spine. Engines route on M1 to
+M6, and the top on M1 to M7, crossing the engines on M7 only. M8 and M9 carry
+power only.
+
+The first estimate of an engine is 6,000 um2 of cells and 4,670 um2 of SRAM.
+At 53% utilization, counted as cell and macro area over core area, this gives
+about 20,100 um2, for example 113 um by 178 um, and a die of about 522 um by
+392 um. The outlines are set from the first placed design and fixed at RTL
+freeze.
+
+Clocking
+========
+
+The clock enters on the west edge at the spine and runs along the spine to
+the centre of each engine's spine-facing edge, and through the channels to
+the outer strips. The top's tree is balanced against the engines' own
+insertion delay, so that the registers on either side of a bank port see the
+same clock arrival.
+
+Power
+=====
+
+The engines have a grid of M1 and M2 rails and M5 and M6 straps, with their
+supply pins on M6. The top adds M7 straps that join the engine straps, and an
+M8 and M9 mesh. The supply enters from the chip's bump array on M9 every
+50 um for each rail. The static IR-drop limit of 3% per rail is shared out as
+0.8% inside an engine and 2.2% at the top, because the drops add. Each SRAM is
+counted at 4 mW while active.
