@@ -29,23 +29,23 @@ Top-level ports
 The ports of ``lsd_top`` are listed in the following table. The west ports are
 valid/ready. The east port has no ready, so the receiver must take every word.
 
-=============  =====  =====  ============================================
-port           dir    width  function
-=============  =====  =====  ============================================
-``clk``        in     1      core clock, 1.25 ns functional, 10 ns shift
-``rst_n``      in     1      synchronous reset, active low
-``chan_valid`` in     1      channel word valid
-``chan_ready`` out    1      channel port ready
-``chan_data``  in     256    channel word (section 3.1)
-``vec_valid``  in     1      vector or configuration packet valid
-``vec_ready``  out    1      vector port ready
-``vec_data``   in     256    vector word (3.2) or configuration packet (3.3)
-``llr_valid``  out    1      LLR word valid
-``llr_data``   out    208    LLR word (section 3.4)
-``scan_en``    in     1      scan shift enable
-``scan_in``    in     36     scan chain inputs
-``scan_out``   out    36     scan chain outputs
-=============  =====  =====  ============================================
+==============  =====  =====  ============================================
+port            dir    width  function
+==============  =====  =====  ============================================
+``clk``         in     1      core clock, 1.25 ns functional, 10 ns shift
+``rst_n``       in     1      synchronous reset, active low
+``chan_valid``  in     1      channel word valid
+``chan_ready``  out    1      channel port ready
+``chan_data``   in     256    channel word (section 3.1)
+``vec_valid``   in     1      vector or configuration packet valid
+``vec_ready``   out    1      vector port ready
+``vec_data``    in     256    vector word (3.2) or configuration packet (3.3)
+``llr_valid``   out    1      LLR word valid
+``llr_data``    out    208    LLR word (section 3.4)
+``scan_en``     in     1      scan shift enable
+``scan_in``     in     36     scan chain inputs
+``scan_out``    out    36     scan chain outputs
+==============  =====  =====  ============================================
 
 Every output comes straight from a register. Scan chain *4e* + *k* is chain
 *k* of engine ``u_engine_e`` (*e* = 0 to 7, *k* = 0 to 3), and chains 32 to 35
@@ -119,14 +119,14 @@ A configuration packet (bit 255 set) carries three fields, given in the next
 table. Each field is clamped to its legal range in the ingress, and only the
 clamped value is used and written to the engines.
 
-============  ==================  =========  ==========  ========
-bits          field               legal      clamped to  default
-============  ==================  =========  ==========  ========
-[5:0]         node budget *B*     8 to 32    8 or 32     32
-[12:8]        LLR scaling *S*     1 to 16    1 or 16     16
-[24:16]       output latency *L*  170 to 320 170 or 320  320
+============  ==================  ==========  ==========  ========
+bits          field               legal       clamped to  default
+============  ==================  ==========  ==========  ========
+[5:0]         node budget *B*     8 to 32     8 or 32     32
+[12:8]        LLR scaling *S*     1 to 16     1 or 16     16
+[24:16]       output latency *L*  170 to 320  170 or 320  320
 others        ignored
-============  ==================  =========  ==========  ========
+============  ==================  ==========  ==========  ========
 
 *B* is the number of node expansions of every search. The LLR scaling is *S*/16.
 *L* is in cycles. The smallest legal latency, L_min, is 170 cycles (section 7
@@ -293,9 +293,9 @@ port                dir    width  function
 ``bank_rd_en``      in     1      read request to the result bank
 ``bank_rd_addr``    in     6      result address
 ``bank_rd_data``    out    208    result word, all zero when no read returns
-``scan_en``         in     1      scan shift enable
-``scan_in``         in     4      scan chain inputs
-``scan_out``        out    4      scan chain outputs
+``scan_en``          in     1      scan shift enable
+``scan_in``          in     4      scan chain inputs
+``scan_out``         out    4      scan chain outputs
 ==================  =====  =====  ===============================================
 
 A configuration write (``bank_wr_sel`` = 2) carries the clamped budget in
@@ -305,3 +305,4 @@ A read request held in the input register in cycle *t* returns its word from
 the output register in cycle *t* + 2, and ``bank_rd_data`` is zero in every
 other cycle. A vector written in cycle *w* (held in the input register) has
 its result written to the result bank no later than cycle *w* + 160.
+

@@ -104,7 +104,7 @@ dimension *r* = *l* - 2. All arithmetic below is exact integer arithmetic:
 - The interference is I = sum of T[r][c] * v_c over the fixed *c* > *r*, and
   b = y_r - I.
 - For each child index *x*, e = b - T[r][r] * (2 *x* - 7),
-  m = min(|e|, 2047) and the distance increment is (m * m) >> 8.
+  m = min(abs(e), 2047) and the distance increment is (m * m) >> 8.
 - The penalty of the child is the sum, over its three bits, of A_k if the bit
   is 1 and A_k > 0, of -A_k if the bit is 0 and A_k < 0, and of 0 otherwise,
   with *k* = 3 *r* + *j*.
@@ -133,7 +133,9 @@ stored siblings    7    7    3    3    2    2    2    none, 4 leaves to the list
 These are 26 entries per search. An entry holds the metric and the index of
 the node. Expanding a node at level *l* >= 3 replaces the store of level
 *l* - 1 with the children of ranks 1 to the level's limit whose metric is
-below the radius, in rank order. All stores below it are empty at that time.
+below the radius of that expansion, in rank order. The stores below it hold no
+entry below the radius at that time, and because the radius never grows, none
+of their entries can be chosen again.
 
 Candidate list and radius
 -------------------------
@@ -170,9 +172,9 @@ root. Each expansion *k* >= 1 expands one node, chosen as follows:
    later expansion of the search are idle.
 
 A stored or descended node is expanded with the values of its ancestors on
-the current path. Because the stores below a newly expanded node are empty,
-every entry in the store of level *l* is a sibling of the path's node at level
-*l*.
+the current path. Every entry of the store of level *l* that can still be
+chosen is a sibling of the path's node at level *l*, so the ancestors are
+those of the path.
 
 LLR computation
 ---------------
@@ -184,8 +186,9 @@ with bit *k* = 0. If no entry has bit *k* = 1, E_k = +127. If none has bit
 E_k = min(max(floor(*S* * t / 16), -127), 127).
 
 Distances and a-priori LLRs are in the same units, so the bit's own penalty
-cancels exactly: with a prior of +8 on a bit and a channel neutral for it,
-D1 - D0 = 8, and E_k = 0 at every scaling.
+cancels exactly. For example, with a prior of +8 on a bit, where the best
+entries with the bit at 1 and at 0 differ only in that bit's penalty,
+D1 - D0 = 8 and E_k = 0 at every scaling.
 
 Units and pipeline
 ==================
