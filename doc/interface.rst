@@ -177,7 +177,7 @@ The LLR word of a vector accepted in cycle *a* appears with ``llr_valid`` high
 in exactly cycle *a* + *L*, where *L* is the output latency in force when the
 vector was accepted. Words leave in the order the vectors were accepted. A
 vector is discarded, and its word never appears, if ``rst_n`` is low in any
-cycle from *a* to *a* + *L* - 1. Because the vector port accepts at most one
+cycle from *a* to *a* + *L* - 2. Because the vector port accepts at most one
 vector every 4 cycles and *L* is constant between configuration holds, two
 words never meet at the east port.
 
@@ -220,7 +220,8 @@ Reset behaviour
 ``rst_n`` is registered twice at the top and twice again in every engine. The
 top's own logic sees the reset through four stages as well, so every register
 leaves reset in the same cycle. If ``rst_n`` is low in cycle *e*, then
-``chan_ready``, ``vec_ready`` and ``llr_valid`` are low from cycle *e* + 1 on.
+``chan_ready`` and ``vec_ready`` are low from cycle *e* + 1 on, and
+``llr_valid`` from cycle *e* + 2 on.
 If ``rst_n`` is high in cycles *r* to *r* + 3, after being low in cycle *r* - 1,
 the frame phase is 0 in cycle *r* + 4, ``vec_ready`` is first high in cycle
 *r* + 4 and ``chan_ready`` first high in cycle *r* + 5.
