@@ -1,0 +1,318 @@
+..
+   ----------------------------------------------------------------------
+   verification.rst
+   Top-level verification plan of Vasteras-LSD
+   ----------------------------------------------------------------------
+
+===================================
+Vasteras-LSD Top-Level Verification
+===================================
+
+.. sectnum::
+
+Testbench
+=========
+
+The top-level testbench ``lsd_top_tb`` instantiates ``lsd_top`` once, as
+``dut``, with its default parameters, and drives only its ports. It is
+written from the Vasteras-LSD Interface and the Vasteras-LSD Specification,
+and it takes its expected LLR words from the reference model. Every run
+reads two files that ``tests/gen_cases.py`` writes with the model into
+``tests/cases/``: the stream of port operations in transfer order, and the
+expected word and latency of every vector in that order. The bench presents
+one operation at a time and holds its valid until the transfer, then
+presents the next one in the following cycle. Because the vector port and
+the channel port accept in different phases, this order still allows one
+vector and two channel words in every frame.
+
+The bench records the acceptance cycle *a* of every vector and expects its
+word in exactly cycle *a* + *L*, with *L* taken from the expected entry. It
+tracks the frame phase from the release of ``rst_n`` (phase 0 in cycle
+*r* + 4), the configuration hold of every packet, and the discard of every
+vector that a reset meets. Inputs are driven and outputs sampled at the
+falling clock edge, so a value seen in the middle of cycle *n* is the value
+in cycle *n*.
+
+The files of the testbench are given in the next table.
+
+=========================  ==================================================
+file                       content
+=========================  ==================================================
+``tb/lsd_top_tb.sv``       testbench top ``lsd_top_tb``
+``tests/gen_cases.py``     run generator on the reference model
+``tests/cases/*.hex``      stream and expected words of every run, generated
+``tests/run_bench.sh``     local build with Verilator and every run
+=========================  ==================================================
+
+The runs are selected by ``+test=NAME``, and the clock period by
+``+period_ns``, which every run receives. For debugging, ``+verbose`` prints
+every transfer, reset and word, and ``+error_limit=N`` sets the error count
+at which a run stops (10 by default). The generator uses fixed seeds,
+writes every run in about 2 seconds, and stamps each file with its seed.
+
+Checks
+======
+
+The checks of the next table are made in every cycle from the first cycle in
+which ``rst_n`` is low, except where the table names other cycles. A cycle
+"in reset" is any cycle from *e* + 1 to *r* + 3 of a reset that is low from
+cycle *e* to cycle *r* - 1 (Interface, section 6.1). ``scan_out`` is not
+checked, because the scan chains are stitched in the flow.
+
+=================  ==========================================================
+port               rule checked
+=================  ==========================================================
+``chan_ready``     high exactly in phases 1 and 2 outside reset
+``vec_ready``      high exactly in phase 0 outside reset and outside a hold,
+                   low from *a* + 1 to *p* + 3 of a packet accepted in *a*
+``llr_valid``      high exactly in cycle *a* + *L* of every vector that no
+                   reset meets, low in every other cycle
+``llr_data``       equal to the model's word when ``llr_valid`` is high, tag
+                   only where the channel word was lost to a reset
+``llr_data``       all zero while ``llr_valid`` is low, from cycle *r* + 8 of
+                   every reset on
+=================  ==========================================================
+
+A vector accepted in cycle *a* is discarded when ``rst_n`` is low in any
+cycle from *a* to *a* + *L* - 2 (Interface, section 4.3), and its expected
+word is then dropped. A word due in cycle *e* + 1 therefore still leaves,
+and ``llr_valid`` is low from *e* + 2 on. For a packet accepted in cycle *a*,
+*v* is the output cycle of the last vector in flight, or *a* when none is,
+and *p* is the first phase-0 cycle after *v* (Interface, section 5.3). A second packet accepted in cycle *p* + 4 is
+counted as back to back.
+
+A run ends 24 quiet cycles after its last word. It fails with ``BENCH FAIL``
+on the tenth error, when an operation waits more than 2,000 cycles for its
+transfer, when a word is still in flight 400 cycles after the stream ends,
+after 60,000 cycles, or when a stream or expected file is missing. It also
+fails when the number of accepted vectors differs from the stream, or when
+it has not reached what the stream requires of it (section 4).
+
+While a port's valid is low, the bench drives random data on it in every run
+but the workload, and the generator sets random values in the ignored bits of
+channel words, vector words and packets in the same runs.
+
+Stimulus format
+===============
+
+Each line of a stream file holds one operation of 288 bits, with the
+operation in [287:280], a count in [279:256] and a word in [255:0]. The
+operations are given in the next table.
+
+====  ===========  ===========================================================
+code  operation    action
+====  ===========  ===========================================================
+00    end          count of vectors in the run, word bits as goals (section 4)
+01    channel      channel word on the channel port until its transfer
+02    vector port  vector word or configuration packet until its transfer
+03    idle         no valid for count cycles
+04    reset        ``rst_n`` low for count cycles
+05    pair         channel word together with the vector-port word of the
+                   next line, until both have transferred
+====  ===========  ===========================================================
+
+Each line of an expected file holds one vector of 224 bits: flags in
+[223:220] (bit 220 for a tag-only check), the latency *L* in [219:208] and
+the LLR word in [207:0].
+
+Runs
+====
+
+The runs are given in the next table. They are selected by the plusargs in
+the first column, and the design review rows they cover are named by their
+subject.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 14 50 18 18
+
+   * - plusargs
+     - content
+     - review row
+     - must reach
+   * - ``+test=workload``
+     - 600 vectors, one in every phase-0 cycle, with a new channel word in
+       each channel slot, random channels at 20 dB, first and feedback
+       passes alternating, budget 32, scaling 16/16, *L* = 320. Prints
+       ``FIGURE cycles_per_vector``, ``latency_max_cycles`` and
+       ``latency_min_cycles``. This run is also the power activity.
+     - fixed latency for every engine
+     - figures
+   * - ``+test=reset``
+     - Reset with 12 vectors in flight after a non-default configuration,
+       vector and channel transfers in the first phase-0 and phase-1 cycles
+       after reset, a one-cycle reset during a configuration hold, a packet
+       in the first cycle after reset, resets in cycles *a* + *L*,
+       *a* + *L* - 1 and *a* + *L* - 2 of a vector (the last one 20 cycles
+       long), then the defaults checked bit-exactly.
+     - reset behind clock gates, reset in mid-traffic
+     - first-cycle transfers, discards, reset in a hold, a word in cycle
+       *e* + 1
+   * - ``+test=config``
+     - Traffic at full rate through *L* = 320, 170, 171, 173, 172 and 320,
+       with budgets 8 to 32 and scalings 1/16 to 16/16, including budget 32
+       at *L* = 170. The last words before each packet leave in all four
+       phases. Two packets back to back, and one with no vector in flight.
+     - configuration hold
+     - holds with and without vectors in flight, back-to-back packets
+   * - ``+test=clamp``
+     - Packets with every field below and above its range (budget 0, 7, 33,
+       40 and 63, scaling 0, 17 and 31, latency 0, 169, 321 and 511), then
+       the legal limits, each followed by 8 vectors with priors.
+     - out-of-range configuration
+     - hold with vectors in flight
+   * - ``+test=race``
+     - 24 vectors on one channel index at a time, each followed by new words
+       for that index in both channel slots of the next frame, so every
+       engine sees the rewrite three times. The generator checks that each
+       vector's result differs with either new word.
+     - channel rewrite race
+     - rewrite in slot 1 and slot 2 on all 8 engines
+   * - ``+test=feedback``
+     - First passes without priors and feedback passes with priors from the
+       first-pass LLRs, at scalings 12/16 and 5/16, and the neutral-channel
+       case (d1 = 0, prior +8 on bit 0, expected LLR 0).
+     - scaling with priors
+     -
+   * - ``+test=overflow``
+     - Two directed problems per level 8 to 2 whose result depends on that
+       level's store limit (section 5), then 10 problems at the value limits
+       (all-zero channel and received values for ties, full-scale values
+       that reach the error and metric clamps, priors of -16 and +15).
+     - node-store limits
+     -
+   * - ``+test=backpressure``
+     - 96 vectors at 14 to 35 dB with random idle gaps, channel words
+       between vectors, vectors presented in every phase, channel and vector
+       words presented together, and random data while valid is low.
+     - west-port backpressure
+     - valid held while ready is low on both ports
+
+The goals in the last column are carried in the end operation of the stream,
+and a run that misses one fails. The race goal counts a channel transfer for
+the index of the last vector in cycle *a* + 1 (slot 1) or *a* + 2 (slot 2),
+per engine *n* mod 8.
+
+Directed store problems
+=======================
+
+Each problem of the overflow run is a channel, a received vector and priors
+that were found by hill climbing on the reference model
+(``tests/gen_cases.py --search-store LEVEL``). The generator checks every
+problem again before it writes the run: the result at a budget of 32 must
+change when the store limit of its level alone is set to each value of the
+next table, and the model trace must show that level's store filled to its
+limit with a further sibling below the radius. At levels 8 and 7 the limit
+equals the 7 siblings, so the store can fill but never overflow.
+
+=====  =====  ================  ============================================
+level  limit  changing limits   meaning
+=====  =====  ================  ============================================
+8      7      3                 a root child of rank 4 or above is used
+7      7      6                 the level-7 sibling of rank 7 is used
+6      3      2 and 4           exactly 3 siblings are kept
+5      3      2 and 4           exactly 3 siblings are kept
+4      2      1 and 3           exactly 2 siblings are kept
+3      2      1 and 3           exactly 2 siblings are kept
+2      2      1 and 3           exactly 2 siblings are kept
+=====  =====  ================  ============================================
+
+At level 8, about two processor-hours of search found no problem whose
+result changes with a limit of 4 to 6, because the search must leave
+every deeper store before it takes the later root children, and 32
+expansions rarely allow that. A fault that keeps 4 to 6 root children can
+therefore pass this run.
+
+Design review coverage
+======================
+
+The next table gives the bench coverage of each row of the Vasteras-LSD
+Design Review, by its subject.
+
+=====================================  ======================================
+review row                             bench coverage
+=====================================  ======================================
+channel rewrite race (R1)              ``race``, and the rule for a word
+                                       before the vector in every run
+scaling with priors (R2)               ``feedback`` at 12/16 and 5/16,
+                                       priors also in ``workload``,
+                                       ``config``, ``clamp``, ``reset``
+node-store limits (R3)                 ``overflow``, bit-exact (section 5)
+reset behind clock gates (R4)          ``reset``, defaults after a
+                                       non-default configuration
+out-of-range configuration (R5)        ``clamp``
+fixed access latency (R6)              every run checks *a* + *L* exactly on
+                                       all 8 engines, the 7-cycle access
+                                       itself is internal to ``lsd_top``
+engine area (R7)                       not a bench item
+=====================================  ======================================
+
+Readings of the Interface
+=========================
+
+The bench takes the following readings where the Interface leaves room:
+
+* ``llr_data`` is judged zero from cycle *r* + 8 of every reset, the ninth
+  cycle after the last low cycle *r* - 1, and not from *e* + 1 to *r* + 7.
+  The Interface gives the rule only from the ninth cycle after reset, and
+  this reading applies it to every reset, not only to the first.
+* A vector whose channel index was written only before the last reset is
+  checked for its tag and output cycle only, because the Interface requires
+  every index to be written again after a reset.
+* The data of a port is judged only in its transfer cycle. The bench keeps
+  data stable while valid waits for ready, and drives random data while
+  valid is low.
+* When the last word in flight leaves in the cycle of the packet itself, no
+  vector counts as in flight, which gives the same *v* = *a* either way.
+* ``scan_out`` is left unchecked (Specification, section 6).
+
+Results
+=======
+
+The runs were made with ``tests/run_bench.sh`` on the RTL of ``rtl/`` as it
+stood at the time, built from ``rtl/engine.f`` and ``rtl/top.f`` by Verilator
+5.046 at a clock period of 1.25 ns. The results are given in the next table.
+The times are wall-clock times of the simulation alone.
+
+=================  ======  ======  ========  ==================================
+run                result  cycles  time (s)  figures
+=================  ======  ======  ========  ==================================
+workload           PASS    2,756   0.35      cycles_per_vector 4.00, latency
+                                             320 to 320 cycles
+reset              PASS    2,167   0.17
+config             PASS    2,132   0.19
+clamp              PASS    1,920   0.15
+race               PASS    468     0.06
+feedback           PASS    948     0.11
+overflow           PASS    452     0.06
+backpressure       PASS    1,027   0.11
+all                PASS    11,870  1.20
+=================  ======  ======  ========  ==================================
+
+The same runs also passed with every register and memory of the RTL started
+at random values (Verilator ``--x-initial unique``, seeds 1 to 5) and at all
+ones, built without assertions. With assertions built in, the assertions
+``load_overrun`` of ``lsd_loader`` and ``list_overrun`` of ``lsd_llr_unit``
+fail at 1 ns, inside the first reset, from some random starts and from all
+ones. The gate-level runs, coverage and mutants of the sign-off tool were not
+run here.
+
+Every check of section 2 and the watchdog were seen to fail against a
+timing-only stand-in of ``lsd_top`` with one fault each, given in the next
+table. The stand-in is not part of the repository.
+
+==============================================  ==============  ==============
+fault                                           run             detected by
+==============================================  ==============  ==============
+hold 4 cycles too long                          config          ``vec_ready``
+one word 1 cycle late                           backpressure    ``llr_valid``
+one LLR bit inverted                            race            ``llr_data``
+``chan_ready`` low in cycle *r* + 5             reset           ``chan_ready``
+``llr_data`` not zero while invalid             workload        ``llr_data``
+``vec_ready`` high in cycle *e* + 1             reset           ``vec_ready``
+latency 321 not clamped                         clamp           ``llr_valid``
+``vec_ready`` stuck low                         race            ``vec_ready``,
+                                                                watchdog
+word due in cycle *e* + 1 discarded             reset           ``llr_valid``
+stream file missing                             overflow        file check
+==============================================  ==============  ==============
