@@ -4,16 +4,17 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import re
 import sys
 from collections import deque
 from dataclasses import dataclass
+from pathlib import Path
 from typing import NamedTuple
 
 # ----------------------------------------------------------------------
 # Constants
 # ----------------------------------------------------------------------
 
-LIST_SIZE        = 12
 LEVELS           = 8
 ROOT_LEVEL       = 9
 BITS             = 24
@@ -28,6 +29,19 @@ CHAN_BITS        = 12
 RX_BITS          = 14
 PRIOR_BITS       = 5
 LLR_BITS         = 8
+
+# The candidate list length is set once, in the RTL package
+PACKAGE_FILE     = Path(__file__).resolve().parent.parent / "rtl" / "common" / "lsd_pkg.sv"
+
+
+def package_list_size(path=PACKAGE_FILE):
+    match = re.search(r"localparam\s+int\s+LIST_SIZE\s*=\s*(\d+)\s*;", path.read_text())
+    if match is None:
+        raise RuntimeError(f"LIST_SIZE not found in {path}")
+    return int(match.group(1))
+
+
+LIST_SIZE        = package_list_size()
 TAG_BITS         = 16
 INDEX_BITS       = 6
 

@@ -301,7 +301,7 @@ class TestRadius(unittest.TestCase):
                 self.assertEqual(trace[k].radius, expected, (seed, k))
 
     def test_rule_matters(self):
-        case = gen_random.random_case(89, 35.0)
+        case = gen_random.random_case(3, 20.0)
         late = lsd.search(case.channel_values, case.rx, case.priors, 32)
         same = lsd.search(case.channel_values, case.rx, case.priors, 32, radius_lag=0)
         self.assertNotEqual(late, same)

@@ -37,7 +37,7 @@ package lsd_pkg;
   // Search
   // ====================================================================
 
-  localparam int LIST_SIZE    = 12;
+  localparam int LIST_SIZE    = 8;
   localparam int LEVELS       = 8;
   localparam int METRIC_BITS  = 15;
   localparam int METRIC_MAX   = 32767;
