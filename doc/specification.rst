@@ -35,9 +35,10 @@ clock                                       800 MHz, one domain
 vector rate                                 one every 4 cycles
 output latency *L*                          170 to 320 cycles
 node budget *B*                             8 to 32 expansions
-candidate list length ``LIST_SIZE``         12 (8 to 16)
+candidate list length ``LIST_SIZE``         8 (legal 8 to 16)
 engines                                     8, each with 3 SRAMs
 planned cells                               28,000 per engine, 12,000 top
+cells at first synthesis                    41,224 per engine, 8,601 top
 ==========================================  =====================
 
 Names
@@ -140,7 +141,9 @@ of their entries can be chosen again.
 Candidate list and radius
 -------------------------
 
-The candidate list holds up to ``LIST_SIZE`` leaves, each with its metric (its
+``LIST_SIZE`` is set once, in the RTL package, and was chosen as 8 from the
+first synthesis, because it comes nearest to the cell estimate
+(runs/2026-12-20-list-size.rst). The candidate list holds up to ``LIST_SIZE`` leaves, each with its metric (its
 distance) and its 24 bits, in ascending order of distance. Expanding a node at
 level 2 gives 8 leaves, and those of ranks 0 to 3 are merged into the list:
 the new list is the first ``LIST_SIZE`` entries of the merge of the old list
