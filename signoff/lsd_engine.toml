@@ -28,6 +28,26 @@ name = "shift"
 sdc  = ["constraints/lsd_engine.shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Port budgets of the bank port (Vasteras-LSD Flow, section 4)
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 50.0]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 10
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 

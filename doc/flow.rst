@@ -1,0 +1,431 @@
+..
+   ----------------------------------------------------------------------
+   flow.rst
+   Implementation flow of the engine partition
+   ----------------------------------------------------------------------
+
+===================
+Vasteras-LSD Flow
+===================
+
+.. sectnum::
+
+Design
+======
+
+The engine partition ``lsd_engine`` is hardened once and placed eight times
+in ``lsd_top``. It is implemented in ASAP7 at 800 MHz with the project's own
+Yosys and OpenROAD scripts, which run from the repository root under make.
+Synthesis maps the RTL to LVT cells. The floorplan places the three
+``fakeram7_64x256`` SRAMs in a column on the east edge, the pins on the north
+and south edges and the tap cells, and swaps every flip-flop for its scan
+twin. The power grid follows, and placement then stitches four scan chains,
+repairs slew, capacitance and setup, and legalizes the cells. Clock tree synthesis,
+routing and the views for the top come later and are not described here.
+
+Each stage is one script and writes one database under
+``build/lsd_engine``, as given in the next table.
+
+============================ ============================== ======================= ========================
+target                       script                         database                reports
+============================ ============================== ======================= ========================
+``make engine-synth``        ``flow/synth.tcl``             ``1_synth.v``           ``synth_stat.rpt``,
+                                                                                    ``synth_summary.rpt``
+``make engine-floorplan``    ``flow/floorplan.tcl``         ``2_1_floorplan.odb``   ``floorplan.log``
+``make engine-pdn``          ``flow/pdn.tcl``               ``2_2_pdn.odb``         ``pdn.log``
+``make engine-place``        ``flow/place.tcl``             ``3_place.odb``         ``place_summary.rpt``,
+                                                                                    ``place_setup.rpt``,
+                                                                                    ``place_drv.rpt``,
+                                                                                    ``place_power.rpt``,
+                                                                                    ``scan_chains.rpt``,
+                                                                                    ``3_place.png``
+``make engine-check``        ``flow/check_floorplan.tcl``   reads ``3_place.odb``   console
+============================ ============================== ======================= ========================
+
+Make variables
+==============
+
+The make variables are given in the next table. Settings of the design itself
+are in ``flow/engine.tcl`` and not on the command line.
+
+================ ==================================== ==========================================
+variable         default                              use
+================ ==================================== ==========================================
+``NUM_THREADS``  8                                    ``set_thread_count`` of every OpenROAD run
+``ENGINE_F``     ``rtl/engine.f``                     RTL list file, one path per line
+``ENGINE_DIE``   empty                                outline ``"width height"`` in um, for a
+                                                      development netlist only
+``BUILD_DIR``    ``build``                            the stage folder is
+                                                      ``BUILD_DIR/lsd_engine``
+``FLOW_HOME``    ``/opt/orfs/flow``                   ASAP7 platform files, read in place
+``CHECK_ODB``    ``BUILD_DIR/lsd_engine/3_place.odb`` database held by ``engine-check``
+================ ==================================== ==========================================
+
+A stage runs again when the content of its inputs changes, not their dates.
+Before each stage, make writes the sha256 sums of the stage's inputs (scripts,
+settings, SDC files, RTL files and the previous stage's database) to a
+``.sums`` file, which keeps its date while the sums are unchanged. A stage
+that succeeds copies the sums to its ``.stamp`` file, and the stage runs
+again only when the ``.sums`` file is newer than the stamp or the database is
+missing. A new file in the list, another list file or another ``ENGINE_DIE``
+therefore reruns synthesis or the floorplan. Synthesis writes the same
+netlist for the same input, so a rerun that changes nothing stops there. This
+was seen on the stand-in, where synthesis was forced to run again and the
+floorplan was then left alone.
+
+Settings
+========
+
+The settings are kept in ``flow/engine.tcl`` by stage. The main values are
+given in the next table.
+
+====================== ====================== ==============================================
+setting                value                  note
+====================== ====================== ==============================================
+Vt                     LVT                    SS Liberty for mapping and repair
+dont-use               ``*x1p*``, ``*xp*``,   DFFHQx4 has no scan twin, and SDF and ICG
+                       ``DFFHQx4``,           cells come only from the flow and the RTL
+                       ``SDF*``, ``ICG*``
+die                    123.660 x 195.210 um   section 3.1
+core margin            2.16 um                8 rows, a multiple of the 48 nm M4 pitch
+SRAM orientation       R0                     pins on the west edge, facing the logic
+SRAM halo              2.0 um                 rows are cut and no cell is placed in it
+SRAM gap               4.0 um                 between the channel and vector banks
+pin layer              M5                     request pins south, ``bank_rd_data`` north
+routing layers         M2 to M6
+taps                   25 um                  ``TAPCELL_ASAP7_75t_L``, also as end cap
+rails                  M1, M2                 0.018 um wide, pitch 0.54 um
+M5 straps              0.12 um                pitch 5.4 um, over the SRAMs too
+M6 straps              0.288 um               pitch 5.4 um, supply pins
+placement density      0.60
+setup repair           on                     ``repair_timing`` at SS after placement
+utilization            53% +/- 3              held by ``engine-check``
+scan chains            4
+====================== ====================== ==============================================
+
+Outline
+-------
+
+The outline is set from the placed engine so that cell and macro area fill
+53% of the core. The first placement of the engine RTL in the estimated
+outline of 113.076 um by 178.200 um held 12,063 um2 of cells and SRAMs, which
+is 64% of its 18,911 um2 core. Both sides of the core were therefore scaled by
+the same factor of 1.097, which keeps the top's aspect ratio, and rounded to
+the site width and the row height. This gives a die of 123.660 um by
+195.210 um and a core of 22,781 um2. The SRAM column needs 3 x 46.8 um plus
+the gap and the halos, about 145 um of the core's 190.9 um height. The
+placement figures are given in section 8.
+
+Port budgets
+============
+
+The bank port is registered at the engine pins on both sides, and every hop
+register of the top is at most one engine column (about 125 um) from the pin
+it serves. The same input and output delays therefore hold for all eight
+placements, the south row being the north row mirrored about the x axis. The
+delays count from the mean clock arrival at the engine's registers, and the
+top's tree is balanced to the engine's insertion delay.
+
+The setup share of each side is given in the next table, at SS with the 5%
+late derate. The period less the 40 ps setup uncertainty leaves 1,210 ps for a
+hop, which is split about evenly. The top's side is estimated from the kit's
+cells and the M5 resistance of 19 ohm/um, and the engine's side was measured
+on the placed engine (section 8). Each side needs less than half of its
+share, so the budget also covers a pin anywhere along the engine edge, a
+detour around the spine's congestion and the hold buffers at the engine
+inputs.
+
+=============================================== ============ ============
+item                                            input (ps)   output (ps)
+=============================================== ============ ============
+top: hop register clock to output               65
+top: 125 um on M4 to M6 with two repeaters      80           80
+top: clock skew allowed against the engine      50           50
+top: capture register setup                                  30
+top: total, estimated                           195          160
+budget given to the top (``-max``)              600          600
+engine: share left after the budget             610          610
+engine: worst port path after placement         158          254
+=============================================== ============ ============
+
+The minimum delays are 0 ps on both sides. The top's earliest input arrival is
+the fast clock-to-output of a hop register plus at least one repeater, which
+is above 0, so the engine repairs hold at its inputs against 0 and gets no
+credit from the top. The engine's earliest output change is its output
+register's clock-to-output, so an output minimum of 0 leaves the hold check at
+the return hop register to the top. In shift mode every port uses 40% of the
+10 ns period as input delay and 50% as output delay, as the specification
+sets for the scan ports.
+
+Constraints
+===========
+
+The constraints are in ``constraints/lsd_engine.func.sdc`` and
+``constraints/lsd_engine.shift.sdc``, which both source
+``constraints/lsd_engine.common.sdc``. They are written in ps and fF. The two
+modes differ as given in the next table.
+
+======================= ============================ ============================
+item                    func                         shift
+======================= ============================ ============================
+``clk`` period          1,250 ps                     10,000 ps
+``scan_en``             case analysis 0              case analysis 1
+input delay ``-max``    600 ps                       4,000 ps (40%)
+output delay ``-max``   600 ps                       5,000 ps (50%)
+delays ``-min``         0 ps                         0 ps
+======================= ============================ ============================
+
+Both modes set 40 ps setup and 10 ps hold uncertainty, a
+``BUFx2_ASAP7_75t_L`` driver on every input, 10 fF on every output, derates of
+0.95 and 1.05 on cell and net delays and of 0.90 and 1.10 on the SRAM cells,
+which have only a typical view. The port delays take the words of
+``at_mean_arrival clk`` from the sign-off script, which give ``-clock clk``
+before the clock tree and add a reference pin after it. A flow that reads the
+SDC after clock tree synthesis must set ``::clock_tree_built`` to 1 first, and
+the SDC then also sets the clock propagated.
+
+Stages
+======
+
+Synthesis
+---------
+
+``read_slang`` reads the files of the list file, with the SRAM and the cells
+read before as Liberty black boxes, so the clock gates instantiated in the RTL
+(``ICGx1_ASAP7_75t_L`` behind ``lsd_clock_gate``) are kept as they are. The
+design is flattened, and Yosys's generic synthesis runs without its own ABC
+pass (``-noabc``). Registers are renamed after the wires they drive before
+``dfflibmap``, which gives names such as ``u_search.phase[0]$_SDFF_PN0_`` that
+an equivalence check can match. Flip-flops map to ``DFFHQNx1``. ABC maps the
+logic with the platform's area script at a 1,250 ps target and without the
+adder map.
+
+ABC stops with status B when it is given the four logic libraries as separate
+files, so they are merged into one run-time copy under
+``build/lsd_engine/lib``. ABC leaves long buffer chains on high-fanout nets
+(20 stages on one select of the search). The floorplan removes all buffers
+from synthesis and ``repair_design`` rebuilds the trees after placement.
+
+Floorplan
+---------
+
+The SRAMs are found by their master and told apart by ``channel``,
+``vector`` and ``result`` in their instance paths. They stand flush with the
+core's east edge in R0, the channel bank at the bottom (next to the spine in
+the north row), the vector bank above it and the result bank at the top. Their
+y origins are multiples of 48 nm, so that their M4 pins lie on the M4 tracks.
+The pins are placed one by one on M5 tracks between the core's west edge and
+the SRAM halo, with bits in rising order from west to east and ``clk`` at the
+centre of the south edge.
+
+``scan_replace`` fails on ASAP7, so ``flow/scan_swap.tcl`` rebuilds every
+``DFFHQNx1``, ``DFFHQNx2`` and ``DFFHQNx3`` as ``SDFHx1``, ``SDFHx2`` or
+``SDFHx3`` of the same name. ``D``, ``CLK`` and ``QN`` keep their nets, ``SE``
+is tied to ``scan_en`` and ``SI`` is left open until placement. Any other
+flip-flop stops the stage.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on every row and M5 and M6 straps at a 5.4 um
+pitch over the whole core, the SRAMs included. The SRAMs' M4 supply bars are
+joined to the M5 straps by a macro grid. The supply pins are the M6 straps.
+The grid stops at M6, so the via spacing trap above M6 applies only to the
+top's grid.
+
+Placement
+---------
+
+Ports are buffered, and global placement runs at a density of 0.60 with one
+site of padding. ``flow/scan_stitch.tcl`` then cuts the scan flops into four
+stripes of equal count from west to east. Chain *k* runs through stripe *k*
+in rows of 5.4 um, turning at the stripe edges, from ``scan_in[k]`` to
+``scan_out[k]``. The tie cell that held ``scan_out[k]`` low is removed.
+
+``SDFH`` inverts from ``SI`` to ``QN`` in the kit's Verilog model, so a chain
+of *n* flops inverts *n* times. The last flop drives the output through a
+``BUFx2_ASAP7_75t_L`` when *n* is even and an ``INVx2_ASAP7_75t_L`` when *n*
+is odd, so every chain is non-inverting from ``scan_in`` to ``scan_out``. The
+chain order is written to ``scan_chains.rpt``.
+
+``scan_en`` is left free of its case analysis until ``repair_design`` has
+built its buffer tree, because ``buffer_ports`` and ``repair_design`` skip a
+net under case analysis. The reports are taken with the functional SDC as
+written. The placed layout is drawn to ``3_place.png`` by KLayout.
+
+Floorplan check
+===============
+
+``make engine-check`` reads the placed database and ``flow/engine.tcl`` and
+holds them to the rules given in the next table. It prints one line for each
+check and exits with 1 if any fails or if the database is missing.
+
+=================== =======================================================
+check               rule
+=================== =======================================================
+utilization         cell and macro area over core area within 53% +/- 3
+SRAMs               three instances, one for each bank, fixed, in R0
+SRAM pins           every signal pin within 1 um of the SRAM's west edge
+SRAM column         same x, at most 0.5 um from the core's east edge,
+                    channel, vector and result banks from south to north
+halo                no cell and no row within 2.0 um of an SRAM
+pins                request pins south, ``bank_rd_data`` north, ``clk`` within
+                    0.5 um of the south edge's centre, all on M5, supply pins
+                    on M6, bus bits in rising order from west to east
+routing layer       M6 in the settings and in the database
+taps                a tap cell in every row
+scan                no flip-flop without scan, four chains from ``scan_in[k]``
+                    to ``scan_out[k]`` through ``SI`` pins only, every scan
+                    flop in a chain, chains non-inverting, every ``SE`` fed by
+                    ``scan_en``
+=================== =======================================================
+
+The check was seen to fail on a scratch copy of the placed stand-in with the
+channel bank turned to MY. The copy was written by a short OpenROAD script
+that reads the database, sets the instance to PLACED, calls
+``setOrient MY``, sets it back to FIRM and writes it under
+``build/flowdev``. ``make engine-check CHECK_ODB=build/flowdev/rotated.odb``
+then failed with exit status 2 and these lines::
+
+   FAIL  sram_channel_orient          u_channel_bank.u_ram is MY
+   FAIL  sram_channel_pins_west       u_channel_bank.u_ram signal pins within 1 um of its west edge
+   FAIL  sram_channel_east_edge       33.264 um from the core's east edge
+   FAIL  sram_channel_halo_cells      6330 cells within 2.000 um _28033_ _28034_ _28035_
+   FAIL  sram_channel_halo_rows       181 rows within 2.000 um
+   FAIL  sram_column                  west edges at 30.902 64.152 um
+   check_floorplan: FAIL, 6 checks failed on build/flowdev/rotated.odb
+
+Runs
+====
+
+The runs below were made on this machine with ``NUM_THREADS`` = 8. The engine
+RTL changed between runs, so each is named by its flip-flop count.
+
+Stand-in
+--------
+
+Before the engine RTL was available, the flow was developed on a stand-in
+netlist kept under ``build/flowdev`` (the ports of the engine, the three SRAMs
+behind their wrappers, one clock gate and a pipeline of 16 lanes of 8-bit
+products). It ran with ``BUILD_DIR=build/flowdev`` and
+``ENGINE_DIE="99.576 178.2"``, which sizes the outline for the smaller
+netlist. The figures are given in the next table.
+
+========================== ===============
+figure                     stand-in
+========================== ===============
+cells after synthesis      29,395
+flip-flops                 3,074
+cells after placement      31,945
+cell area                  4,018.0 um2
+utilization                52.44%
+setup WNS / TNS at SS      +301.4 ps / 0
+``engine-check``           pass
+run time to the check      117 s
+========================== ===============
+
+Engine RTL
+----------
+
+The first placement of the engine RTL, in the estimated outline and without
+setup repair, missed setup by 866 ps. Its worst path ran from the search
+phase register through a chain of 20 buffers that ABC had left on one select
+of high fanout. The floorplan now removes the synthesis buffers, and
+``repair_design`` rebuilds the trees after placement. That alone made the
+worst path longer, because ``repair_design`` repairs slew and not delay, but it
+halved the total. A first ``repair_timing`` at SS after ``repair_design``
+brought the worst slack to -350 ps. The runs on the first RTL with 9,912
+flip-flops are compared in the next table. All three used the outline of
+113.076 um by 178.200 um.
+
+====================================== =========== ============ ==============
+flow                                   cells and   setup WNS    setup TNS
+                                       SRAM (um2)  at SS (ps)   at SS (ns)
+====================================== =========== ============ ==============
+ABC buffers kept, ``repair_design``    11,972      -865.5       -3,560.4
+ABC buffers removed, ``repair_design`` 11,985      -1,110.0     -1,761.1
+as above, then ``repair_timing``       12,063      -349.9       -652.8
+====================================== =========== ============ ==============
+
+The outline was then set as in section 3.1, and the flow as it now stands was
+run on later states of the RTL, three of which are given in the next table.
+Synthesis took 44 to 64 s, the floorplan and the grid under 10 s each, and
+placement 175 s on the latest RTL, most of it in ``repair_timing``. On the
+state before it (9,409 flip-flops, WNS -9.1 ps), ``make engine-check`` took
+239 s from the RTL to the verdict.
+
+========================== ================ ================ ================
+figure                     9,115 flops      9,286 flops      9,474 flops
+========================== ================ ================ ================
+cells after synthesis      41,224           44,030           46,383
+cell area after synthesis  5,796.8 um2      6,088.7 um2      6,354.6 um2
+clock gates                80               80               80
+cells after placement      44,189           47,185           49,232
+cell area after placement  6,876.0 um2      7,186.7 um2      7,385.7 um2
+utilization                50.68%           52.04%           52.91%
+setup WNS at SS            -452.8 ps        -20.2 ps         -3.2 ps
+setup TNS at SS            -736.3 ns        -3.7 ns          -0.05 ns
+slew violations left       20, to 3.5 ps    5, to 0.5 ps     none
+static drop VDD / VSS      2.70% / 2.78%    2.25% / 2.34%    1.45% / 1.34%
+place stage                472 s            271 s            175 s
+``engine-check``           not run          pass             pass
+========================== ================ ================ ================
+
+On the latest RTL the worst path runs from ``u_search.path_select[6]`` to a
+value register of ``u_search.u_path_store``. The four chains hold 2,368 or
+2,369 flip-flops each, and the placed layout is shown in
+``build/lsd_engine/3_place.png``. The static drop was estimated with
+OpenSTA's default switching activity, which gives 65 mW for the engine, and
+with 4 mW on each SRAM.
+
+Sign-off's early run (``signoff run signoff/lsd_engine.toml --early
+build/lsd_engine/3_place.odb``) on the second RTL passed the lock, tap,
+constrained and exceptions checks in both modes. Its ``sdc`` check failed
+only on the port items, as shown below, because the engine's sign-off
+configuration gives no ``[[timing.port]]`` entry::
+
+   fail input_delay/func: bank_rd_addr[0], ... no [[timing.port]] gives input_ns (the SDC has [0, 0.6] ns as written at SS)
+   fail output_delay/func: bank_rd_data[0], ... no [[timing.port]] gives output_ns (the SDC has [0, 0.6] ns as written at SS)
+   fail driver/func: bank_rd_addr[0], ... driven by BUFx2_ASAP7_75t_L, and no [[timing.port]] gives its driver
+   fail load/func: bank_rd_data[0], ... no [[timing.port]] gives load_ff (the SDC has 10)
+
+Open items
+==========
+
+The items below are not met or were not checked at this stage.
+
+#. Setup at SS misses by 3.2 ps (TNS 0.05 ns) after placement on the latest
+   RTL. The clock tree stage repairs again, with SLVT cells allowed up to the
+   specification's 32%, of which none are used yet.
+#. Hold is not repaired before the clock tree, and the fast corner is not
+   loaded yet. With ideal clocks at SS, the first flop of chain 0 misses hold
+   by 4.3 ps from ``scan_in[0]``, whose minimum input delay is 0. The SRAM
+   inputs need about 50 ps of hold at every corner, and no area is reserved
+   for their buffers beyond the 0.60 placement density.
+#. The static drop estimate of 1.45% is above the engine's 0.8% limit. It rests
+   on default activity, the worst point lay in the logic and not over the
+   SRAMs on the first RTL, and the average drop is 0.10%. The strap pitch stays at 5.4 um until
+   sign-off's power figures are known.
+#. ``scan_en`` drives the test enable of every clock gate. With ``scan_en``
+   held at 1 in shift mode, OpenSTA passes no clock edge through the gates, so
+   the flow's own shift-mode reports leave the gated registers untimed.
+   Sign-off times them.
+#. The chains are non-inverting by the kit's Verilog model of ``SDFH``. The
+   Liberty function of ``SDFH`` gives ``QN`` equal to ``SI`` in shift, so a
+   tool that reads the Liberty sees the odd chains (ending in an inverter) as
+   inverting. No chain has been flushed in simulation yet.
+#. The outline of 123.660 um by 195.210 um is larger than the specification's
+   estimate of 113 um by 178 um, because the engine's cells take about
+   7,400 um2 instead of 6,000 um2. The top's die grows to about 565 um by
+   426 um.
+#. The engine's sign-off configuration needs ``[[timing.port]]`` entries
+   for the budgets of section 4: ``input_ns = [0.0, 0.6]`` and
+   ``output_ns = [0.0, 0.6]`` in ``func``, ``input_pct = [0.0, 40.0]`` and
+   ``output_pct = [0.0, 50.0]`` in ``shift``, each with the driver
+   ``BUFx2_ASAP7_75t_L`` and ``load_ff = 10``. Until then the ``sdc`` check
+   fails on the port items.
+#. Every stage reads ``flow/engine.tcl``, so a change to any setting reruns
+   synthesis too.
+#. Clock tree synthesis, routing, the engine's timing views and
+   ``make signoff`` are not written yet. When they are, the SDC is read again
+   after the tree with ``::clock_tree_built`` set to 1.

@@ -1,0 +1,295 @@
+..
+   ----------------------------------------------------------------------
+   flow_top.rst
+   Top-level floorplan, power grid and flow of Vasteras-LSD
+   ----------------------------------------------------------------------
+
+================================
+Vasteras-LSD Top-Level Flow
+================================
+
+.. sectnum::
+
+Design
+======
+
+The top level ``lsd_top`` places the eight engines as hardened blocks in two
+rows of four and holds its own logic (west port registers, ingress,
+scheduler, request register, spine hop registers, return-chain hop registers
+and response register) in the strips and channels between them. The flow runs
+Yosys synthesis with the engines as black boxes, floorplan, power grid and
+placement in OpenROAD, and reports timing at the slow corner and a
+global-route estimate. Its settings are in ``flow/top.tcl``, its stage
+scripts in ``flow/top/`` and its make rules in ``flow/top.mk``. The cell
+lists and kit views are taken from the engine settings, so both levels map to
+the same cells.
+
+Floorplan
+=========
+
+Die size
+--------
+
+The die is derived from the engine outline, which is read from the engine
+LEF. Every gap is snapped to the placement grid, and gaps that the
+specification limits are snapped downwards. Engine origins lie on a grid of
+0.432 um in x, the common multiple of the site width (0.054 um) and the M5
+track pitch (0.048 um), so every engine pin lands on a top-level M5 track,
+and on the row height (0.27 um) in y. The next table gives the widths for
+the planned engine of 113.076 um by 178.200 um.
+
+=========================  =========  ==========  =====================================
+item                       target     placed      content
+=========================  =========  ==========  =====================================
+west strip                 25 um      25.056 um   west port registers, ingress, scheduler
+channel between columns    10 um      10.044 um   vertical routing, clock to the strips
+spine                      12 um      11.880 um   request bus, hop registers of columns 1 to 3
+north and south strips     12 um      11.880 um   return chain and its hop registers
+east strip                 15 um      15.228 um   response register
+=========================  =========  ==========  =====================================
+
+The die width is 25.056 + 4 x 113.076 + 3 x 10.044 + 15.228 = 522.720 um,
+rounded up to the 0.432 um grid, and the height is 3 x 11.880 + 2 x 178.200
+= 392.040 um. The aspect ratio is 1.333, and the check accepts 4:3 within
+0.05. The core is inset by 0.54 um on every side. The widest gap between two
+engines is the spine at 11.88 um.
+
+Engine positions
+----------------
+
+The engines are placed by ``place_macro`` with their orientation and then
+fixed. The positions of the planned outline are given in the next table
+(lower-left and upper-right corners in um).
+
+==============  ======  =======  ========  ========  ========
+instance        orient  x0       y0        x1        y1
+==============  ======  =======  ========  ========  ========
+``u_engine_0``  R0      25.056   201.960   138.132   380.160
+``u_engine_1``  R0      148.176  201.960   261.252   380.160
+``u_engine_2``  R0      271.296  201.960   384.372   380.160
+``u_engine_3``  R0      394.416  201.960   507.492   380.160
+``u_engine_4``  MX      25.056   11.880    138.132   190.080
+``u_engine_5``  MX      148.176  11.880    261.252   190.080
+``u_engine_6``  MX      271.296  11.880    384.372   190.080
+``u_engine_7``  MX      394.416  11.880    507.492   190.080
+==============  ======  =======  ========  ========  ========
+
+The rows under each engine and a halo of 0.432 um (x) and 0.54 um (y) are
+cut, and a hard placement blockage covers the same area, so the top's cells,
+taps and repair buffers are placed only in the strips, the spine and the
+channels.
+
+Routing tracks
+--------------
+
+Over an engine the top has only M7, which is vertical, so every horizontal
+top-level wire runs in the spine or in an outer strip. The next table gives
+the tracks across the placed widths against the wires that run there. The
+request wires are the bus of 270 bits with 16 enables, 32 engine scan
+inputs, the engines' reset and ``scan_en``.
+
+=====================  ========  =========  =========  =========================
+band                   width     M4 tracks  M6 tracks  wires
+=====================  ========  =========  =========  =========================
+spine                  11.88 um  247        185        about 320
+north or south strip   11.88 um  247        185        224 (208 return, 16 scan)
+=====================  ========  =========  =========  =========================
+
+The spine keeps about a quarter of its M4 and M6 tracks free before the
+power straps and via stacks are taken off (section 4). M2 and M3 carry the
+local wiring of the hop registers.
+
+Pins
+====
+
+All top-level pins are on M4 and M6, alternating between the two layers,
+each on a track of its layer. The plan is given in the next table, south to
+north along each edge.
+
+====================================  ====  ===================================
+pins                                  edge  position
+====================================  ====  ===================================
+``scan_out[31:16]`` (engines 4 to 7)  west  south strip band
+``vec_valid``, ``vec_ready``,         west  south engine row band
+``vec_data``
+``scan_in[35:0]``, ``rst_n``,         west  spine band, ``clk`` in the middle
+``scan_en``, ``scan_out[35:32]``,
+``clk``
+``chan_valid``, ``chan_ready``,       west  north engine row band
+``chan_data``
+``scan_out[15:0]`` (engines 0 to 3)   west  north strip band
+``llr_valid``, ``llr_data``           east  centred on the spine, 0.9 of the
+                                            die height
+====================================  ====  ===================================
+
+``rst_n`` enters beside the clock because the reset stages sit in the west
+strip and the staged reset runs along the spine to every engine's
+spine-facing edge, as the request bus does. The scan pins stay on the west
+edge with the other tester-side controls. The engines' scan inputs face the
+spine, so ``scan_in`` enters in the spine band, and their scan outputs are
+on the outer edge, so each row's ``scan_out`` bits return along its own strip
+to the west corner. The top's own chains start and end in the west strip,
+where most of its flops are placed.
+
+Power grid
+==========
+
+The top grid is built by pdngen. Engine supply pins are on M6, and the top's
+M7 straps land on them through a macro grid that holds only the connection.
+Straps placed in that macro grid replace the top's M9 over the whole engine,
+so the denser M9 over each SRAM column is not yet built. The layers are given in the
+next table (width, spacing between the two nets and pitch of a pair, in um).
+
+=====  ==============  =====  =======  ======  ===================================
+layer  direction       width  spacing  pitch   use
+=====  ==============  =====  =======  ======  ===================================
+M1     horizontal      0.018  -        0.54    cell rails
+M2     horizontal      0.018  -        0.54    cell rails
+M5     vertical        0.120  0.072    5.40    straps in strips and channels
+M6     horizontal      0.288  0.096    10.80   straps in strips, spine and channels
+M7     vertical        0.544  0.416    10.80   over the whole die, joins engine M6
+M8     horizontal      1.600  10.900   25.00   mesh
+M9     vertical        1.600  10.900   25.00   mesh, bump landing
+=====  ==============  =====  =======  ======  ===================================
+
+The vias from M6 to M7 use a cut pitch of 0.34 um by 0.08 um and those from
+M8 to M9 a cut pitch of 0.114 um, because pdngen's default arrays break the
+rule deck's via spacing above M6. The platform gives M8 and M9 no
+resistance, so an IR analysis must set them to 8.4e-3 and 8.9e-3 ohm per
+square first.
+
+Supply enters from bumps on M9, each rail every 50 um in x and y, with the
+rails offset by half a pitch in both directions. Each bump is recorded as
+three points along the M9 strap under its 16 um pad, because one point per
+bump overstates the drop in M9. The points are written to
+``build/lsd_top/pdn_sources.toml`` in the form of the sign-off
+configuration. The run gave 88 VDD and 70 VSS bumps. The straps of M7 to M9
+reach the die edge, so every bump lands on a strap. ``check_power_grid``
+found every shape of VDD and VSS connected, the engines' M6 pins included.
+The static IR-drop limit at the top is 2.2%.
+
+Flow
+====
+
+The stages and their make targets are given in the next table. Each stage
+writes a stamp under ``build/lsd_top/stamps`` and runs again when its script,
+the settings or an earlier stage change.
+
+======================  ============================  =========================================
+target                  script                        result
+======================  ============================  =========================================
+``top-synth``           ``top/synth.tcl``             ``1_synth.v``, ``synth_stat.rpt``
+``top-floorplan``       ``top/floorplan.tcl``         die, engines, taps, blockages, pins, scan flops
+``top-pdn``             ``top/pdn.tcl``               power grid, ``pdn_sources.toml``
+``top-place``           ``top/place.tcl``             placement, top scan chains, port buffers, repair
+``top-timing``          ``top/timing.tcl``            ``timing_func/``, ``timing_shift/`` at SS
+``top-route-estimate``  ``top/route_estimate.tcl``    global route with congestion report
+``top-image``           ``top/image.py``              ``place.png``
+``top-check``           ``check_top_floorplan.tcl``   floorplan targets, exit 1 on a violation
+``top-check-fails``     ``top/bad_floorplan.tcl``     the check run on a faulty scratch copy
+======================  ============================  =========================================
+
+The engine views are named by ``ENGINE_VIEWS`` (or ``ENGINE_LEF``,
+``ENGINE_LIB_SLOW`` and ``ENGINE_LIB_FAST``), and default to the views that
+``make engine-views`` writes from the engine's database, one corner a session,
+from the engine's functional SDC without its driving cell.
+
+Scan flops are swapped in the floorplan stage (DFFHQNx to SDFHx, SE on
+``scan_en``) and the top's four chains are stitched after global placement.
+The tour visits the west strip, the north strip, the east strip, the south
+strip, the six channels and the spine, each along its length, and is cut
+into four equal chains from ``scan_in[32+k]`` to ``scan_out[32+k]``. The tie
+that drives those outputs in the RTL is removed. The engine chains are
+connected in the RTL.
+
+The floorplan check reads the placed database and fails on a gap above
+12 um, an aspect ratio outside 4:3 within 0.05, a wrong orientation or row, a
+pin off its edge, layer or side of the spine, a top cell over an engine, a
+broken or forked top chain, a scan flop outside the top chains, or a route
+guide above M7.
+
+Development run
+===============
+
+The run recorded here used stand-in RTL of the top (about the planned
+register count, with a scheduler of 80 slots) from ``build/topdev`` and the
+development engine abstract, with 4 threads.
+
+Synthesis and placement
+-----------------------
+
+The cell counts are given in the next table.
+
+=============================  =======  ===========
+cells                          count    area (um2)
+=============================  =======  ===========
+mapped by Yosys                15,179   2,533
+of which flip-flops            5,587    1,629
+after placement, top logic     20,883   3,768
+repair and port buffers        5,708    827
+taps and end caps              14,780   431
+=============================  =======  ===========
+
+The placement used 9% of the 40,092 um2 free area in the strips and
+channels. The top chains hold 1,397, 1,397, 1,397 and 1,396 flops, and the
+longest chain link is 310 um, where the tour moves between regions.
+Detailed placement moved cells by 1.3 um on average and 57.7 um at most.
+
+Timing
+------
+
+Timing was read at SS with placement parasitics and an ideal clock. The
+results are given in the next table.
+
+=====  ==========  ===========  ==========
+mode   setup WNS   setup TNS    hold WNS
+=====  ==========  ===========  ==========
+func   -417 ps     -6,306 ps    +8 ps
+shift  met         0            +8 ps
+=====  ==========  ===========  ==========
+
+All about 25 failing endpoints are in the stand-in scheduler (the read
+pointer of its 80 slots and the issued read enables), which has no counterpart
+yet in the real RTL. The crossbar paths have slack to spare: at least 919 ps
+from a hop register to an engine's request pins, and 617 ps from an engine's
+``bank_rd_data`` to the return hop in the east strip. The worst port paths
+are ``scan_in`` to ``u_engine_7`` (130 ps) and a top chain end to
+``scan_out[33]`` (21 ps). No ``repair_timing`` was run.
+
+Global-route estimate
+---------------------
+
+``global_route -allow_congestion`` on M2 to M7, with the platform's layer
+adjustment of 0.25, needed 21 extra iterations and 7 minutes, and ended
+without overflow. The congestion report is given in the next table. This
+estimate was taken on the grid that still held M9 straps in the engine
+macro grid, which leaves M2 to M7 unchanged.
+
+=====  =========  =======  ======  ========
+layer  resource   demand   usage   overflow
+=====  =========  =======  ======  ========
+M2     1,152,479  302,607  26.3%   0
+M3     1,486,116  264,623  17.8%   0
+M4     1,135,238  268,527  23.7%   0
+M5     1,093,663  122,044  11.2%   0
+M6     749,727    142,024  18.9%   0
+M7     792,560    9,884    1.3%    0
+=====  =========  =======  ======  ========
+
+The total wire length is 685,389 um over 23,131 nets. The stand-in has no
+per-engine variation of the crossbar, so the estimate covers the bus widths
+but not the final wiring of the real ingress and scheduler.
+
+Open items
+----------
+
+- The views are development views. The run must be repeated with the engine
+  flow's abstract, whose clock insertion delay the top's tree must match.
+- IR drop was not analysed. The bump points are recorded for the sign-off
+  configuration.
+- The M9 straps over the SRAM columns are not denser than elsewhere yet.
+  They need a grid that keeps the top's M9 over the rest of the engine.
+- Synthesis maps without ABC's sizing steps, which crash on the top netlist
+  (stages stop after ``map``). ``repair_design`` sizes and buffers the cells instead.
+- The layout image shows cell and block outlines only and is hard to read at
+  the size of the die.

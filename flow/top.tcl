@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------
+# top.tcl
+# Flow settings of the subsystem top level
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Kit views and cell settings
+# ----------------------------------------------------------------------
+
+# The engine settings give the kit views and the cell lists, so both
+# levels map to the same cells. The engine outline is read from its LEF.
+source [file join [file dirname [info script]] engine.tcl]
+
+set design              lsd_top
+set out_dir             $build_dir/$design
+set engine_master       lsd_engine
+set engine_lef          $::env(ENGINE_LEF)
+set engine_lib_slow     $::env(ENGINE_LIB_SLOW)
+set engine_lib_fast     $::env(ENGINE_LIB_FAST)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+set synth_period_ps     1250
+
+# The sizing steps of the stock area script (stime, buffer, upsize)
+# crash this ABC on the top netlist, so mapping ends after map and
+# repair_design sizes the cells
+set synth_abc_script    "+strash;dch;map,-B,0.9;topo"
+set synth_rtl_list      $::env(TOP_F)
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Strips and gaps in um, each snapped to the placement grid below
+set west_strip          25.000
+set east_strip          15.000
+set outer_strip         12.000
+set spine_width         12.000
+set channel_width       10.000
+set max_gap             12.000
+set core_margin         0.540
+
+# Engine origins on the site grid (0.054 um) and on the M5 track
+# pitch (0.048 um), so that every engine pin lands on a top track
+set grid_x              0.432
+set grid_y              0.270
+
+set north_engines       {u_engine_0 u_engine_1 u_engine_2 u_engine_3}
+set south_engines       {u_engine_4 u_engine_5 u_engine_6 u_engine_7}
+set north_orient        R0
+set south_orient        MX
+
+# Placement blockage around each engine
+set engine_halo_x       0.432
+set engine_halo_y       0.540
+
+set aspect_target       [expr {4.0 / 3.0}]
+set aspect_band         0.05
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+set pin_layers          {M4 M6}
+set pin_depth           0.240
+set pin_width_M4        0.024
+set pin_width_M6        0.032
+set track_offset_M4     0.012
+set track_pitch_M4      0.048
+set track_offset_M6     0.016
+set track_pitch_M6      0.064
+
+# Share of an edge segment left free at each end
+set pin_edge_margin     1.000
+
+set max_route_layer     M7
+set min_route_layer     M2
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set rail_width          0.018
+set rail_pitch          0.540
+
+set m5_strap_width      0.120
+set m5_strap_spacing    0.072
+set m5_strap_pitch      5.400
+set m5_strap_offset     0.300
+
+set m6_strap_width      0.288
+set m6_strap_spacing    0.096
+set m6_strap_pitch      10.800
+set m6_strap_offset     2.000
+
+set m7_strap_width      0.544
+set m7_strap_spacing    0.416
+set m7_strap_pitch      10.800
+set m7_strap_offset     2.000
+
+set m8_strap_width      1.600
+set m8_strap_spacing    10.900
+set m8_strap_pitch      25.000
+set m8_strap_offset     6.250
+
+set m9_strap_width      1.600
+set m9_strap_spacing    10.900
+set m9_strap_pitch      25.000
+set m9_strap_offset     6.250
+
+# pdngen's default cut arrays break the deck's via spacing above M6
+set cut_pitch_m6_m7     {0.34 0.08}
+set cut_pitch_m8_m9     0.114
+
+# The platform gives M8 and M9 no resistance (extraction rules' values)
+set m8_resistance       8.4e-3
+set m9_resistance       8.9e-3
+
+# Bumps on M9, each rail every 50 um, the rails offset by half of it
+set bump_pitch          50.000
+set bump_pad            16.000
+set bump_points         3
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place_density       0.55
+set place_pad_global    1
+set place_pad_detail    0
+
+set top_scan_chains     4
+set top_scan_first      32
