@@ -77,7 +77,8 @@ $(TOP_STAMPS)/route_estimate: $(FLOW_DIR)/top/route_estimate.tcl $(TOP_STAMPS)/p
 $(TOP_STAMPS)/image: $(FLOW_DIR)/top/write_def.tcl $(FLOW_DIR)/top/image.py $(TOP_STAMPS)/place
 	$(TOP_OPENROAD) $< > $(TOP_OUT)/write_def.log 2>&1
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r $(FLOW_DIR)/top/image.py \
-	    -rd def_file=$(TOP_OUT)/3_place.def -rd lefs=$(TOP_LEFS) -rd png=$(TOP_OUT)/place.png
+	    -rd def_file=$(TOP_OUT)/3_place.def -rd lefs=$(TOP_LEFS),$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+	    -rd engine_def=$(BUILD_DIR)/lsd_engine/3_place.def -rd png=$(TOP_OUT)/place.png
 	test -s $(TOP_OUT)/place.png
 	touch $@
 
