@@ -6,22 +6,29 @@
 module lsd_cand_list #(
   parameter int LIST_SIZE = 12
 ) (
-  input  logic                    clk,
-  input  logic                    rst_n,
-  input  logic                    scan_en,
-  input  logic [1:0]              slot,
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
 
-  // Update
-  input  logic                    clear,
-  input  logic                    merge,
-  input  logic [4*15-1:0]         leaf_dist,
-  input  logic [4*24-1:0]         leaf_bits,
+  // Leaf comparison of the slot at stage 4, one-hot, one copy for every
+  // four entries
+  input  logic [4*((LIST_SIZE+3)/4)-1:0] compare_slot,
+  input  logic [4*15-1:0]                compare_dist,
 
-  // List of the slot before the update
-  output logic [15:0]             radius,
-  output logic [LIST_SIZE*15-1:0] read_dist,
-  output logic [LIST_SIZE*24-1:0] read_bits,
-  output logic [LIST_SIZE-1:0]    read_used
+  // Update and read of the slot at stage 5, one-hot, one copy for every
+  // two entries
+  input  logic [4*((LIST_SIZE+1)/2)-1:0] slot,
+  input  logic                           clear,
+  input  logic                           merge,
+  input  logic [4*15-1:0]                leaf_dist,
+  input  logic [4*24-1:0]                leaf_bits,
+  output logic [LIST_SIZE*15-1:0]        read_dist,
+  output logic [LIST_SIZE*24-1:0]        read_bits,
+  output logic [LIST_SIZE-1:0]           read_used,
+
+  // Radius of the slot at stage 2, one-hot
+  input  logic [3:0]                     radius_slot,
+  output logic [15:0]                    radius
 );
 
   localparam int SLOTS  = 4;
@@ -41,10 +48,15 @@ module lsd_cand_list #(
 
   always_comb begin
     for (int i = 0; i < LIST_SIZE; i++) begin
-      old_dist[i] = entry_dist[slot][i];
-      old_bits[i] = entry_bits[slot][i];
+      old_dist[i] = '0;
+      old_bits[i] = '0;
+      old_used[i] = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        old_dist[i] = old_dist[i] | (entry_dist[s][i] & {15{slot[SLOTS * (i / 2) + s]}});
+        old_bits[i] = old_bits[i] | (entry_bits[s][i] & {24{slot[SLOTS * (i / 2) + s]}});
+        old_used[i] = old_used[i] | (entry_used[s][i] & slot[SLOTS * (i / 2) + s]);
+      end
     end
-    old_used = entry_used[slot];
   end
 
   for (genvar i = 0; i < LIST_SIZE; i++) begin : g_read
@@ -53,29 +65,63 @@ module lsd_cand_list #(
   end
 
   assign read_used = old_used;
-  assign radius    = old_used[LIST_SIZE-1] ? {1'b0, old_dist[LIST_SIZE-1]} : 16'h8000;
+
+  // Radius
+  logic [14:0] last_dist;
+  logic        last_used;
+
+  always_comb begin
+    last_dist = '0;
+    last_used = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      last_dist = last_dist | (entry_dist[s][LIST_SIZE-1] & {15{radius_slot[s]}});
+      last_used = last_used | (entry_used[s][LIST_SIZE-1] & radius_slot[s]);
+    end
+  end
+
+  assign radius = last_used ? {1'b0, last_dist} : 16'h8000;
 
   // ====================================================================
   // Four-leaf merge
   // ====================================================================
 
-  // Leaf j goes ahead of old entry i only on a smaller distance, so old
-  // entries stay ahead on ties. Both sequences are sorted, so the counts
-  // are thermometer codes and each output takes one of nine sources.
+  // The leaves are compared with the list one cycle ahead of the update,
+  // while the slot is at stage 4, because the list does not change
+  // between the two cycles. Leaf j goes ahead of old entry i only on a
+  // smaller distance, so old entries stay ahead on ties.
+  logic compare_ahead [LIST_SIZE][LEAVES];
+  logic ahead         [LIST_SIZE][LEAVES];
+
+  always_comb begin
+    for (int i = 0; i < LIST_SIZE; i++) begin
+      logic [14:0] distance;
+      logic        used;
+      distance = '0;
+      used     = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        distance = distance | (entry_dist[s][i] & {15{compare_slot[SLOTS * (i / 4) + s]}});
+        used     = used | (entry_used[s][i] & compare_slot[SLOTS * (i / 4) + s]);
+      end
+      for (int j = 0; j < LEAVES; j++) begin
+        compare_ahead[i][j] = !used || compare_dist[15 * j +: 15] < distance;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ahead <= compare_ahead;
+  end
+
+  // Both sequences are sorted, so the counts are thermometer codes and
+  // each output takes one of nine sources
   logic [14:0] new_dist [LIST_SIZE];
   logic [23:0] new_bits [LIST_SIZE];
   logic [LIST_SIZE-1:0] new_used;
 
   always_comb begin
     logic [14:0] leaf_value [LEAVES];
-    logic        ahead [LIST_SIZE][LEAVES];
     for (int j = 0; j < LEAVES; j++) begin
       leaf_value[j] = leaf_dist[15 * j +: 15];
-    end
-    for (int i = 0; i < LIST_SIZE; i++) begin
-      for (int j = 0; j < LEAVES; j++) begin
-        ahead[i][j] = !old_used[i] || leaf_value[j] < old_dist[i];
-      end
     end
 
     for (int p = 0; p < LIST_SIZE; p++) begin
@@ -120,7 +166,7 @@ module lsd_cand_list #(
 
     lsd_clock_gate u_list_gate (
       .clk         (clk),
-      .enable      (merge && slot == 2'(s)),
+      .enable      (merge && slot[s]),
       .test_enable (scan_en),
       .gated_clk   (list_clk)
     );
@@ -143,7 +189,7 @@ module lsd_cand_list #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry_used[s] <= '0;
-      end else if (slot == 2'(s)) begin
+      end else if (slot[s]) begin
         if (clear) begin
           entry_used[s] <= '0;
         end else if (merge) begin

@@ -7,20 +7,26 @@ module lsd_node_store (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
-  input  logic [1:0]      slot,
 
-  // Pop selection
-  input  logic [3:0]      pop_floor,
-  input  logic [15:0]     pop_radius,
-  output logic            pop_found,
-  output logic [3:0]      pop_level,
-  output logic [14:0]     pop_metric,
-  output logic [2:0]      pop_index,
+  // Front entries inside the radius, slot at stage 2, one-hot, one copy
+  // for levels 2 to 4 and one for levels 5 to 8
+  input  logic [7:0]      compare_slot,
+  input  logic [3:0]      compare_floor,
+  input  logic [15:0]     compare_radius,
+  output logic [8:2]      front_inside,
+
+  // Front entry of one level, slot at stage 3, copies as above
+  input  logic [7:0]      front_slot,
+  input  logic [8:2]      front_select,
+  output logic [14:0]     front_metric,
+  output logic [2:0]      front_index,
+
+  // Update of the slot at stage 4, one-hot
+  input  logic [3:0]      slot,
   input  logic            pop,
-
-  // Replacement of one level
+  input  logic [8:2]      pop_select,
   input  logic            write,
-  input  logic [3:0]      write_level,
+  input  logic [8:2]      write_select,
   input  logic [7*15-1:0] write_metric,
   input  logic [7*3-1:0]  write_index,
   input  logic [6:0]      write_valid
@@ -39,6 +45,10 @@ module lsd_node_store (
     endcase
   endfunction
 
+  function automatic int copy(input int level);
+    return (level >= 5) ? 1 : 0;
+  endfunction
+
   logic [14:0] entry_metric [SLOTS][LEVEL_LOW:LEVEL_HIGH][ENTRIES_MAX];
   logic [2:0]  entry_index  [SLOTS][LEVEL_LOW:LEVEL_HIGH][ENTRIES_MAX];
   logic [6:0]  entry_valid  [SLOTS][LEVEL_LOW:LEVEL_HIGH];
@@ -46,6 +56,16 @@ module lsd_node_store (
   // ====================================================================
   // Entries
   // ====================================================================
+
+  // Levels below the written one are emptied
+  logic [8:2] below_write;
+
+  always_comb begin
+    below_write[LEVEL_HIGH] = 1'b0;
+    for (int l = LEVEL_HIGH - 1; l >= LEVEL_LOW; l--) begin
+      below_write[l] = below_write[l + 1] || write_select[l + 1];
+    end
+  end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     for (genvar l = LEVEL_LOW; l <= LEVEL_HIGH; l++) begin : g_level
@@ -56,9 +76,9 @@ module lsd_node_store (
       logic empty;
       logic entry_clk;
 
-      assign replace = slot == 2'(s) && write && write_level == 4'(l);
-      assign empty   = slot == 2'(s) && write && write_level > 4'(l);
-      assign shift   = slot == 2'(s) && pop && pop_level == 4'(l);
+      assign replace = slot[s] && write && write_select[l];
+      assign empty   = slot[s] && write && below_write[l];
+      assign shift   = slot[s] && pop && pop_select[l];
 
       lsd_clock_gate u_entry_gate (
         .clk         (clk),
@@ -108,24 +128,37 @@ module lsd_node_store (
   end
 
   // ====================================================================
-  // Pop selection
+  // Front entries
   // ====================================================================
 
-  // The deepest level whose front entry is inside the radius. The entries
-  // of a level are in ascending order, so only the front is compared.
+  // A level is a candidate when it is at or above the floor and its front
+  // entry is inside the radius. The entries of a level are in ascending
+  // order, so only the front is compared.
   always_comb begin
-    pop_found  = 1'b0;
-    pop_level  = '0;
-    pop_metric = '0;
-    pop_index  = '0;
-    for (int l = LEVEL_HIGH; l >= LEVEL_LOW; l--) begin
-      if (4'(l) >= pop_floor
-          && entry_valid[slot][l][0]
-          && {1'b0, entry_metric[slot][l][0]} < pop_radius) begin
-        pop_found  = 1'b1;
-        pop_level  = 4'(l);
-        pop_metric = entry_metric[slot][l][0];
-        pop_index  = entry_index[slot][l][0];
+    for (int l = LEVEL_LOW; l <= LEVEL_HIGH; l++) begin
+      logic [14:0] metric;
+      logic        valid;
+      metric = '0;
+      valid  = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        logic select;
+        select = compare_slot[SLOTS * copy(l) + s];
+        metric = metric | (entry_metric[s][l][0] & {15{select}});
+        valid  = valid | (entry_valid[s][l][0] & select);
+      end
+      front_inside[l] = 4'(l) >= compare_floor && valid && {1'b0, metric} < compare_radius;
+    end
+  end
+
+  always_comb begin
+    front_metric = '0;
+    front_index  = '0;
+    for (int l = LEVEL_LOW; l <= LEVEL_HIGH; l++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        logic select;
+        select       = front_slot[SLOTS * copy(l) + s] && front_select[l];
+        front_metric = front_metric | (entry_metric[s][l][0] & {15{select}});
+        front_index  = front_index | (entry_index[s][l][0] & {3{select}});
       end
     end
   end

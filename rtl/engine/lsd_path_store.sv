@@ -7,21 +7,27 @@ module lsd_path_store (
   input  logic            clk,
   input  logic            scan_en,
 
-  // Node at stage 1
+  // Slot at stage 5, one-hot, one copy per level from 2 to 8
+  input  logic [27:0]     slot,
+
+  // Node expanded next by the slot, level one-hot
   input  logic            write,
-  input  logic [1:0]      write_slot,
-  input  logic [3:0]      write_level,
+  input  logic [8:2]      write_select,
   input  logic [2:0]      write_index,
   input  logic [6*18-1:0] write_sums,
 
-  // Parent of the node at stage 1
-  input  logic [1:0]      read_slot,
-  input  logic [3:0]      read_level,
+  // Parent of that node, one level above the selected level
+  input  logic [8:2]      parent_select,
   output logic [6*18-1:0] parent_sums,
-  output logic [17:0]     parent_sum_b,
 
-  // Path of the node at stage 4
-  input  logic [1:0]      path_slot,
+  // Row l - 3 of the sums of every level l from 3 to 8, the interference
+  // of the path above a node at level l - 1 in the row of its children.
+  // Slot at stage 3, copies as above.
+  input  logic [27:0]     b_slot,
+  output logic [6*18-1:0] level_sum_b,
+
+  // Path of the node at stage 4, slot at stage 4
+  input  logic [3:0]      index_slot,
   output logic [20:0]     path_indices
 );
 
@@ -53,7 +59,7 @@ module lsd_path_store (
 
       lsd_clock_gate u_level_gate (
         .clk         (clk),
-        .enable      (write && write_slot == 2'(s) && write_level == 4'(l)),
+        .enable      (write && slot[SLOTS * (l - 2) + s] && write_select[l]),
         .test_enable (scan_en),
         .gated_clk   (level_clk)
       );
@@ -87,21 +93,42 @@ module lsd_path_store (
   // Reads
   // ====================================================================
 
+  logic signed [17:0] slot_sums    [3:8][6];
+  logic [2:0]         slot_indices [2:8];
+
   always_comb begin
-    parent_sums  = '0;
-    parent_sum_b = '0;
+    for (int l = 2; l <= 8; l++) begin
+      slot_indices[l] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_indices[l] = slot_indices[l] | (indices[s][l] & {3{index_slot[s]}});
+      end
+    end
     for (int l = 3; l <= 8; l++) begin
-      if (read_level == 4'(l)) begin
-        for (int r = 0; r <= l - 3; r++) begin
-          parent_sums[18 * r +: 18] = sums[read_slot][l][r];
+      level_sum_b[18 * (l - 3) +: 18] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        level_sum_b[18 * (l - 3) +: 18] = level_sum_b[18 * (l - 3) +: 18] | (sums[s][l][l - 3] & {18{b_slot[SLOTS * (l - 2) + s]}});
+      end
+      for (int r = 0; r < 6; r++) begin
+        slot_sums[l][r] = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+          slot_sums[l][r] = slot_sums[l][r] | (sums[s][l][r] & {18{slot[SLOTS * (l - 2) + s]}});
         end
-        parent_sum_b = sums[read_slot][l][l - 3];
+      end
+    end
+  end
+
+  // A node at level 8 has the root as parent, whose sums are zero
+  always_comb begin
+    parent_sums = '0;
+    for (int l = 3; l <= 8; l++) begin
+      for (int r = 0; r <= l - 3; r++) begin
+        parent_sums[18 * r +: 18] = parent_sums[18 * r +: 18] | (slot_sums[l][r] & {18{parent_select[l - 1]}});
       end
     end
   end
 
   for (genvar l = 2; l <= 8; l++) begin : g_path
-    assign path_indices[3 * (l - 2) +: 3] = indices[path_slot][l];
+    assign path_indices[3 * (l - 2) +: 3] = slot_indices[l];
   end
 
 endmodule

@@ -40,7 +40,8 @@ proc report_stage_paths {file_name} {
         stage1 {*stage2_*}
         stage2 {*stage3_*}
         stage3 {*stage4_*}
-        stage4 {*next_* *u_node_store* *u_cand_list* *drain*}
+        stage4 {*next_* *stage5_* *path_select* *parent_select* *u_node_store* *u_cand_list.ahead*}
+        stage5 {*u_cand_list.entry_* *u_path_store* *drain*}
     }
     set stage_report [open $file_name w]
     foreach {stage pattern} $stage_groups {

@@ -52,7 +52,7 @@ done
 
 echo "== corrupted case (this run must fail)"
 bad_cases=$build/cases_bad.hex
-python3 "$root/tests/search/gen_search_cases.py" --corrupt 3 --out "$bad_cases" > /dev/null
+python3 "$root/tests/search/gen_search_cases.py" --list-size 12 --corrupt 3 --out "$bad_cases" > /dev/null
 if run_bench 12 "$bad_cases"; then
   echo "the bench passed a corrupted case"
   status=1
