@@ -265,13 +265,33 @@ crossbar never uses for a channel write. The loader reads the vector bank in
 the next cycle, which the crossbar never uses either.
 
 Four searches (slots 0 to 3) occupy the four stages of the expansion pipeline
-in turn. The node recurrence closes in four cycles: select and cancel, child
-distances, penalties and ordering, store and path update. The interference is
-carried as partial sums per level on the path, so no stage adds more than one
-product to a sum. A search always runs exactly *B* expansions, one every 4
-cycles, so at *B* = 32 an engine finishes one vector every 32 cycles and the
-eight engines one every 4 cycles. The list merge runs beside the recurrence,
-and the radius that it returns is one expansion late (section 3.4).
+in turn, so the node recurrence closes in four cycles. The stages are given in
+the next table. A fifth step, in the same cycle as stage 1 of the slot's next
+expansion, merges the leaves into the list and updates the path's partial
+sums, which that slot next reads three cycles later.
+
+=====  ==========================  =============================================
+stage  name                        work
+=====  ==========================  =============================================
+1      cancel                      error of each child in one add, clamp,
+                                   parent metric plus penalty per child
+2      child distances             squares, metrics, store fronts against the
+                                   next radius
+3      ordering and choice         ranks, rank-0 child, descent or deepest
+                                   store level, next node
+4      store and next node         store replace or pop, the next node's row of
+                                   the matrix, *b* and the multiples of the
+                                   diagonal, leaf compares against the list
+5      list and path update        list merge, partial-sum update, list output
+=====  ==========================  =============================================
+
+The interference is carried as partial sums per level on the path, so no
+stage adds more than one product to a sum. A search always runs exactly *B*
+expansions, one every 4 cycles, so at *B* = 32 an engine finishes one vector
+every 32 cycles and the eight engines one every 4 cycles. The list merge runs
+beside the recurrence, and the radius that it returns is one expansion late
+(section 3.4): the radius of expansion *k* + 1 is read in stage 2 of expansion
+*k*, after the merge of expansion *k* - 1 and before that of expansion *k*.
 
 The LLR unit takes a finished list from a slot and computes the 24 LLRs of
 section 3.6. The engine writes the result word with its tag to the result bank
