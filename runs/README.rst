@@ -1,0 +1,92 @@
+..
+   ----------------------------------------------------------------------
+   README.rst
+   Run table of the implementation flow
+   ----------------------------------------------------------------------
+
+==========
+Run table
+==========
+
+Every run that decided something is listed below, failed ones too, with the
+stage it reached. Timing is setup and hold slack at the slow corner (SS) with
+5% OCV and the specification's uncertainty, with placement parasitics and an
+ideal clock unless the stage is later. Overflow is the global-route overflow,
+where global routing was run. Area is standard-cell area without the SRAMs
+or the engines. A record of each decisive run follows the table where one
+was written.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 14 10 12 10 10 8 8 8 10 10
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - R-01
+     - engine
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,797
+     - 2026-12-20-list-size.rst
+   * - R-02
+     - engine
+     - placement
+     - -865.5
+     - -3,560
+     - not run
+     - not run
+     - not run
+     - 7,304
+     - Vasteras-LSD Flow, section 8
+   * - R-03
+     - engine
+     - placement
+     - -349.9
+     - -652.8
+     - not run
+     - not run
+     - not run
+     - 7,395
+     - Vasteras-LSD Flow, section 8
+   * - R-04
+     - engine
+     - placement
+     - -3.2
+     - -0.05
+     - not run
+     - not run
+     - not run
+     - 7,386
+     - Vasteras-LSD Flow, section 8
+   * - R-05
+     - engine
+     - placement
+     - +1.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,283
+     - 2026-12-20-trial-placement.rst
+   * - R-06
+     - top
+     - placement
+     - +19.0
+     - 0
+     - +15.7
+     - see record
+     - not run
+     - 2,391
+     - 2026-12-20-trial-placement.rst
