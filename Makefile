@@ -25,12 +25,18 @@ VIEWS      := flow/engine.tcl flow/views.tcl
 # RTL files named in the list file, comments and blank lines left out
 ENGINE_RTL = $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(ENGINE_F) 2>/dev/null)
 
-.PHONY: all engine-synth engine-floorplan engine-pdn engine-place engine-views engine-check clean-engine FORCE
+.PHONY: all engine-synth engine-floorplan engine-pdn engine-place place-check engine-views engine-check clean-engine FORCE
 all: engine-place
 
 # ----------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------
+
+# OpenSTA only warns when an SDC name matches nothing (STA-0366 for a
+# port, alike for pins, instances, nets, clocks and libraries), so a log
+# that holds such a warning fails its stage
+sdc_names_found = ! grep -E '^\[WARNING STA-[0-9]+\] .* not found\.' $(1) \
+	|| { echo "$(1): SDC names that match nothing"; false; }
 
 # A stage runs again when the sha256 sums of its inputs differ from those
 # stored in its stamp at the last successful run. The sums file is rewritten
@@ -48,6 +54,7 @@ $(ENGINE_DIR)/$(1).stamp: $(ENGINE_DIR)/$(1).sums
 	@start=$$$$(date +%s); \
 	$(4) > $(ENGINE_DIR)/$(1).log 2>&1 || { tail -n 30 $(ENGINE_DIR)/$(1).log; exit 1; }; \
 	echo "$(1): done in $$$$(( $$$$(date +%s) - start )) s"
+	@$(call sdc_names_found,$(ENGINE_DIR)/$(1).log)
 	@cp $$< $$@
 
 $(ENGINE_DIR)/$(3): $(ENGINE_DIR)/$(1).stamp
@@ -81,7 +88,28 @@ $(eval $(call stage,place,$(ENGINE_DIR)/2_2_pdn.odb $(VIEWS) $(ENGINE_SDC) flow/
 engine-synth:     $(ENGINE_DIR)/synth.stamp
 engine-floorplan: $(ENGINE_DIR)/floorplan.stamp
 engine-pdn:       $(ENGINE_DIR)/pdn.stamp
-engine-place:     $(ENGINE_DIR)/place.stamp
+engine-place:     $(ENGINE_DIR)/place.stamp $(ENGINE_DIR)/place_check.stamp
+
+# Placement checks (flow/check_place.tcl) on the engine after every
+# placement, or on any placed database with place-check
+PLACE_CHECK_ODB  ?= $(ENGINE_DIR)/3_place.odb
+PLACE_CHECK_SDC  ?= $(FUNC_SDC)
+PLACE_CHECK_LIBS ?=
+PLACE_CHECK_GRID ?= 0.054 0.048
+PLACE_CHECK_LOG   = $(basename $(PLACE_CHECK_ODB))_check.log
+
+place_check = PLACE_CHECK_ODB=$(1) PLACE_CHECK_SDC=$(2) PLACE_CHECK_LIBS="$(3)" PLACE_CHECK_GRID="$(4)" \
+	$(OPENROAD) flow/check_place.tcl > $(5) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|check_place)' $(5) || tail -n 5 $(5); [ $$status -eq 0 ] || exit 1; \
+	$(call sdc_names_found,$(5))
+
+$(ENGINE_DIR)/place_check.stamp: $(ENGINE_DIR)/place.stamp flow/check_place.tcl $(VIEWS) $(ENGINE_SDC)
+	@echo "place_check: running, log in $(ENGINE_DIR)/place_check.log"
+	@$(call place_check,$(ENGINE_DIR)/3_place.odb,$(FUNC_SDC),,0.054 0.048,$(ENGINE_DIR)/place_check.log)
+	@touch $@
+
+place-check:
+	@$(call place_check,$(PLACE_CHECK_ODB),$(PLACE_CHECK_SDC),$(PLACE_CHECK_LIBS),$(PLACE_CHECK_GRID),$(PLACE_CHECK_LOG))
 
 # Timing and abstract views for the top, one corner a session
 VIEW_ODB    ?= 3_place.odb
@@ -92,6 +120,7 @@ $(VIEW_DIR)/lsd_engine_%.lib: $(VIEW_INPUTS)
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_ODB=$(VIEW_ODB) $(OPENROAD) flow/engine_views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
 	    || { tail -n 30 $(VIEW_DIR)/views_$*.log; exit 1; }
+	@$(call sdc_names_found,$(VIEW_DIR)/views_$*.log) || { rm -f $@; exit 1; }
 
 $(VIEW_DIR)/lsd_engine.lef: $(VIEW_DIR)/lsd_engine_SS.lib
 
@@ -118,3 +147,5 @@ clean-engine:
 
 -include flow/engine_back.mk
 -include flow/ci.mk
+
+-include flow/checks.mk

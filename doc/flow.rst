@@ -39,7 +39,10 @@ target                       script                         database            
                                                                                     ``place_power.rpt``,
                                                                                     ``scan_chains.rpt``,
                                                                                     ``3_place.png``
+                             ``flow/check_place.tcl``       reads ``3_place.odb``   ``place_check.log``
 ``make engine-check``        ``flow/check_floorplan.tcl``   reads ``3_place.odb``   console
+``make place-check``         ``flow/check_place.tcl``       ``PLACE_CHECK_ODB``     ``*_check.log``
+``make ci``                  ``flow/ci.mk``                 all of the above        ``build/ci``
 ============================ ============================== ======================= ========================
 
 Make variables
@@ -48,18 +51,22 @@ Make variables
 The make variables are given in the next table. Settings of the design itself
 are in ``flow/engine.tcl`` and not on the command line.
 
-================ ==================================== ==========================================
-variable         default                              use
-================ ==================================== ==========================================
-``NUM_THREADS``  8                                    ``set_thread_count`` of every OpenROAD run
-``ENGINE_F``     ``rtl/engine.f``                     RTL list file, one path per line
-``ENGINE_DIE``   empty                                outline ``"width height"`` in um, for a
-                                                      development netlist only
-``BUILD_DIR``    ``build``                            the stage folder is
-                                                      ``BUILD_DIR/lsd_engine``
-``FLOW_HOME``    ``/opt/orfs/flow``                   ASAP7 platform files, read in place
-``CHECK_ODB``    ``BUILD_DIR/lsd_engine/3_place.odb`` database held by ``engine-check``
-================ ==================================== ==========================================
+==================== ==================================== ==========================================
+variable             default                              use
+==================== ==================================== ==========================================
+``NUM_THREADS``      8                                    ``set_thread_count`` of every OpenROAD run
+``ENGINE_F``         ``rtl/engine.f``                     RTL list file, one path per line
+``ENGINE_DIE``       empty                                outline ``"width height"`` in um, for a
+                                                          development netlist only
+``BUILD_DIR``        ``build``                            the stage folder is
+                                                          ``BUILD_DIR/lsd_engine``
+``FLOW_HOME``        ``/opt/orfs/flow``                   ASAP7 platform files, read in place
+``CHECK_ODB``        ``BUILD_DIR/lsd_engine/3_place.odb`` database held by ``engine-check``
+``PLACE_CHECK_ODB``  ``BUILD_DIR/lsd_engine/3_place.odb`` database held by ``place-check``
+``PLACE_CHECK_SDC``  ``constraints/lsd_engine.func.sdc``  SDC read by ``place-check``
+``PLACE_CHECK_LIBS`` empty                                Liberty files read after the kit's
+``PLACE_CHECK_GRID`` ``0.054 0.048``                      macro origin grid ``"x y"`` in um
+==================== ==================================== ==========================================
 
 A stage runs again when the content of its inputs changes, not their dates.
 Before each stage, make writes the sha256 sums of the stage's inputs (scripts,
@@ -389,6 +396,148 @@ configuration gives no ``[[timing.port]]`` entry::
    fail driver/func: bank_rd_addr[0], ... driven by BUFx2_ASAP7_75t_L, and no [[timing.port]] gives its driver
    fail load/func: bank_rd_data[0], ... no [[timing.port]] gives load_ff (the SDC has 10)
 
+Flow checks
+===========
+
+SDC names
+---------
+
+OpenSTA only warns when a name in an SDC matches nothing, for example
+``[WARNING STA-0366] port 'x' not found.``, with other numbers for pins,
+instances, nets, clocks and libraries. Make therefore scans the log of every
+engine stage, of every view session and of every placement check for a
+warning that ends in ``not found.`` and fails the stage when it finds one.
+The stamp of a failed stage is not written, so the stage runs again at the
+next call.
+
+Placement checks
+----------------
+
+After placement, ``make engine-place`` runs ``flow/check_place.tcl`` on
+``3_place.odb`` with the functional SDC. The script prints one line for each
+check given in the next table and exits with 1 if any fails.
+
+=================== =======================================================
+check               rule
+=================== =======================================================
+endpoints           every endpoint of the timer, register data pin and
+                    output port that is not held constant has a finite setup
+                    required time
+macro_status        every block instance is FIRM or LOCKED
+macro_in_core       every block instance lies inside the core
+macro_grid          every block's lower-left corner lies on the grid of
+                    ``PLACE_CHECK_GRID`` counted from the die origin
+                    (0.054 um by 0.048 um in the engine)
+macro_overlap       no other block or cell overlaps a block
+supply_pins         every power pin is on ``VDD`` and every ground pin on
+                    ``VSS``
+supply_VDD,         ``check_power_grid`` finds every shape and instance of
+supply_VSS          the net connected
+=================== =======================================================
+
+The endpoint check reads the slack of each endpoint, because
+``check_setup -unconstrained_endpoints`` printed nothing for an output port
+without an output delay in OpenROAD 26Q2. Unloaded cell outputs (the unused
+read bits of the SRAMs) are endpoints to the timer and are left out. Note
+that ``unset_output_delay`` removes a delay only when it is given the same
+``-clock`` as the ``set_output_delay``. With the shift SDC the check found
+8,152 scan inputs without a required time on an earlier placed engine, all
+of them behind a clock gate or fed from such a flop (section 11, item 4), so
+the engine is checked in functional mode only.
+
+``make place-check`` runs the same script on any placed database. For the
+top it is called as below, with the log written beside the database::
+
+   make place-check PLACE_CHECK_ODB=build/lsd_top/3_place.odb \
+       PLACE_CHECK_SDC=constraints/lsd_top.func.sdc \
+       PLACE_CHECK_LIBS=build/lsd_engine/views/lsd_engine_SS.lib \
+       PLACE_CHECK_GRID="0.432 0.27"
+
+Faults
+------
+
+Each check was seen to fail on a scratch copy under ``build/ci_faults``,
+which is not kept in the repository. The databases were written by a short
+OpenROAD script from a placed engine, to which ``global_connect`` had been
+applied first, and the SDC files are copies of
+``constraints/lsd_engine.*.sdc`` with one edit. Unchanged, the connected
+database passed every check. The faults and the checks that failed are
+given in the next table. Every run of ``make place-check`` and of ``make
+engine-floorplan`` below ended with exit status 2.
+
+====================================================== ========================
+fault                                                  failed
+====================================================== ========================
+both ``set_output_delay`` lines of ``scan_out`` left   endpoints
+out of the functional SDC
+``bank_rd_en`` written as ``bank_rd_enable`` in the    SDC names, in
+functional SDC                                         ``engine-floorplan``
+                                                       and ``place-check``
+channel bank set to PLACED                             macro_status
+channel bank moved 0.027 um west                       macro_grid
+result bank moved 2.97 um east                         macro_in_core
+vector bank moved 9.984 um south onto the channel bank macro_overlap
+``VDD`` pin of one tap cell disconnected               supply_pins
+a 1 um by 0.1 um M6 shape of ``VDD`` between straps    supply_VDD
+====================================================== ========================
+
+The lines that failed were these::
+
+   FAIL  endpoints                4 of 28565 without a required time (9163 constant) {scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]}
+   [WARNING STA-0366] port 'bank_rd_enable' not found.
+   build/ci_faults/stage/lsd_engine/floorplan.log: SDC names that match nothing
+   FAIL  macro_status             1 not FIRM or LOCKED {u_channel_bank.u_ram PLACED}
+   FAIL  macro_grid               1 off the 0.054 x 0.048 um grid {u_channel_bank.u_ram at 88.209 2.16}
+   FAIL  macro_in_core            1 outside the core u_result_bank.u_ram
+   FAIL  macro_overlap            2 overlaps {u_channel_bank.u_ram and u_vector_bank.u_ram} {u_vector_bank.u_ram and u_channel_bank.u_ram}
+   FAIL  supply_pins              1 of 88384 not on VDD or VSS TAP_TAPCELL_ROW_0_1_2558/VDD
+   [WARNING PSM-0038] Unconnected shape on net VDD at (50.000um, 57.213um) - (51.000um, 57.313um), layer: M6.
+   FAIL  supply_VDD               check_power_grid returned PSM-0069
+
+An SDC name that does not parse is an error rather than a warning, and stops
+the stage by itself. ``bank_rd_adr[*]`` in place of ``bank_rd_addr[*]``
+stopped ``read_sdc`` in ``make place-check`` with
+``Error: lsd_engine.func.sdc, 30 stoi``.
+
+Continuous integration
+======================
+
+``.ci/run`` checks that the tools are installed and calls ``make ci``, whose
+rules are in ``flow/ci.mk``. The steps are given in the next table. The
+function runs start beside the engine flow, and the steps that call make run
+one at a time because each rewrites the content stamps of the engine stages.
+A step passes on exit status 0, and a sign-off run also needs the verdict
+SIGNOFF PARTIAL. After the first failure no further step is started, and the
+last line gives the counts (``9 passed, 0 failed``). ``make ci-quick`` runs
+the same steps without the mutants.
+
+================= ==================================================== ========
+step              command                                              time (s)
+================= ==================================================== ========
+model             ``python3 -m unittest discover model``               1
+engine-function   ``signoff run signoff/lsd_engine.toml --only``       358
+                  ``lock,design,bench,mutants -j 4``
+top-function      the same for ``signoff/lsd_top.toml`` with ``-j 7``  760
+engine-place      ``make engine-place``, placement checks included     860
+engine-views      ``make engine-views``                                18
+top-synth         ``make top-synth``                                   6
+engine-early      ``signoff run signoff/lsd_engine.toml --early``      70
+                  ``build/lsd_engine/3_place.odb``
+top-early         ``signoff run signoff/lsd_top.toml --early``         26
+                  ``build/lsd_top/1_synth.v``
+engine-check      ``make engine-check``                                12
+================= ==================================================== ========
+
+The times are those of a fresh clone on the 15-core runner, which took
+931 s in all. In that run ``flow/place.tcl`` had the ``global_connect`` of
+section 11, item 10, and ``make -k`` let the flow go on after the engine's
+mutants failed (24 of 30 caught, 26 needed). Run as committed on a later
+RTL, CI stopped after 628 s with ``2 passed, 2 failed``, because the
+engine's mutants caught only 25 of 30 and the placement check failed on the
+supply pins. Each
+``signoff run`` writes to its own folder under ``build/ci``, beside the step
+logs.
+
 Open items
 ==========
 
@@ -429,3 +578,11 @@ The items below are not met or were not checked at this stage.
 #. Clock tree synthesis, routing, the engine's timing views and
    ``make signoff`` are not written yet. When they are, the SDC is read again
    after the tree with ``::clock_tree_built`` set to 1.
+#. Placement leaves the supply pins of the cells that it inserts (port
+   buffers, repair and scan buffers) unconnected, because ``global_connect``
+   runs only in the power grid stage. On the engine placed from the committed
+   RTL, ``check_place.tcl`` found 5,412 of 94,994 supply pins off ``VDD`` and
+   ``VSS``, so ``make engine-place`` fails. With ``global_connect`` added
+   before ``write_db`` in a scratch copy of ``flow/place.tcl``, the check
+   passed. The top's placed database shows the same fault (13,174 of 56,576
+   pins).

@@ -42,6 +42,9 @@ if {$place_repair_timing} {
 detailed_placement
 check_placement -verbose
 
+# Port and repair buffers are new since the grid stage
+global_connect
+
 # ----------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------

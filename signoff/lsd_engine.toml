@@ -10,10 +10,14 @@ design  = "designs/lsd_engine.json"
 # Implementation files
 # ----------------------------------------------------------------------
 
+# A scratch build of the same flow is judged with -D stage_dir=FOLDER
+[vars]
+stage_dir = "build/lsd_engine"
+
 [files]
-synth = "build/lsd_engine/1_synth.v"
-odb   = "build/lsd_engine/6_final.odb"
-gds   = "build/lsd_engine/6_final.gds"
+synth = "$stage_dir/1_synth.v"
+odb   = "$stage_dir/6_final.odb"
+gds   = "$stage_dir/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes

@@ -182,6 +182,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Port and repair buffers are new since the grid stage
+global_connect
+
 # ----------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------
