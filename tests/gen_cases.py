@@ -529,21 +529,39 @@ def run_overflow():
     run = Run("overflow", 707)
     run.reset(8)
 
-    problem_number = 0
+    directed = []
     for level in range(8, 1, -1):
         problems = STORE_PROBLEMS.get(level, [])
         if not problems:
             raise RuntimeError(f"no directed store problem for level {level}")
         for values, rx, priors, required in problems:
-            index = 52 + problem_number % 12
-            problem_number += 1
-            channel_word, vector_word = problem_words(values, rx, priors, index, run.tag())
+            channel_word, vector_word = problem_words(values, rx, priors, 0, 0)
             changed = store_sensitivity(channel_word, vector_word, level)
             filled = store_filled(channel_word, vector_word, level)
             if not set(required) <= set(changed) or filled == 0:
                 raise RuntimeError(f"store problem at level {level} does not depend on its limit")
             run.notes.append(f"level {level}: limits {changed} change the result, "
                              f"store filled {filled} times")
+            directed.append((values, rx, priors))
+
+    # At full rate an engine takes every eighth vector and starts its
+    # searches in the four slots in turn. Each round of the directed problems
+    # is padded with random vectors to 40 vectors, five per engine, so that
+    # every problem meets a different slot in each of the four rounds.
+    round_length = 40
+    if len(directed) > round_length:
+        raise RuntimeError("too many directed problems for one round")
+    problem_number = 0
+    for round_number in range(4):
+        for position in range(round_length):
+            index = 52 + problem_number % 12
+            problem_number += 1
+            if position < len(directed):
+                values, rx, priors = directed[position]
+                channel_word, vector_word = problem_words(values, rx, priors, index, run.tag())
+            else:
+                filler = random_problem(7000 + problem_number, 12.0, 2.0, index, run.tag())
+                channel_word, vector_word = filler.channel_word, filler.vector_word
             run.channel(channel_word)
             run.vector(vector_word)
 
@@ -601,7 +619,7 @@ def run_backpressure():
                 written.append(index)
             run.idle(rng.choice([0, 0, 1, 2]))
 
-        snr = rng.choice([14.0, 18.0, 25.0, 35.0])
+        snr = rng.choice([6.0, 10.0, 14.0, 18.0, 25.0, 35.0])
         problem = random_problem(8000 + n, snr, 3.0, rng.choice(written), run.tag())
         choice = rng.random()
         if choice < 0.25:
