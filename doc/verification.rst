@@ -294,8 +294,40 @@ at random values (Verilator ``--x-initial unique``, seeds 1 to 5) and at all
 ones, built without assertions. With assertions built in, the assertions
 ``load_overrun`` of ``lsd_loader`` and ``list_overrun`` of ``lsd_llr_unit``
 fail at 1 ns, inside the first reset, from some random starts and from all
-ones. The gate-level runs, coverage and mutants of the sign-off tool were not
-run here.
+ones, because the engine's reset stages themselves start at random values.
+
+Sign-off tool
+-------------
+
+The sign-off tool's own checks of the bench were run with
+``signoff run --only``, with the results given in the next table. The
+figures name the commit whose RTL and cases were judged.
+
+====================  ==========  =============================================
+check                 commit      result
+====================  ==========  =============================================
+bench, both levels    de43d2f     PASS, 8 runs, cycles_per_vector 4.0, latency
+                                  320 for every vector
+coverage, top         2cbb787     PASS, 100% of lines and branches
+                                  (``LIST_SIZE`` 12, search core before its
+                                  rebalancing)
+mutants, top          2cbb787     PASS, 28 of 30 (93.3%), control 20 of 20
+mutants, engine       de43d2f     PASS, 26 of 30 (86.7%), control 17 of 20
+====================  ==========  =============================================
+
+The engine's surviving mutants are listed below. Each is a weakness of the
+bench that a better test should catch.
+
+- A metric bit (bit 8) of the leaf-against-list compare held at 0
+  (``lsd_expand``). Leaf distances above 255 are rare in the cases.
+- The replace condition of the valid bits of one node store (slot 2,
+  level 5) inverted (``lsd_node_store``), although the directed level-5
+  problems now run in every slot.
+- Two clock-gate enables held on (``lsd_path_store`` level 7 of slot 1,
+  ``lsd_expand`` stage 2), whose extra loads the bench does not see; the
+  tool's proof of equivalence did not finish.
+
+Gate-level runs of the sign-off tool were not run.
 
 Every check of section 2 and the watchdog were seen to fail against a
 timing-only stand-in of ``lsd_top`` with one fault each, given in the next
