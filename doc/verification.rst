@@ -311,7 +311,7 @@ bench, both levels    de43d2f     PASS, 8 runs, cycles_per_vector 4.0, latency
 coverage, top         2cbb787     PASS, 100% of lines and branches
                                   (``LIST_SIZE`` 12, search core before its
                                   rebalancing)
-mutants, top          2cbb787     PASS, 28 of 30 (93.3%), control 20 of 20
+mutants, top          de43d2f     PASS, 29 of 30 (96.7%), control 17 of 20
 mutants, engine       de43d2f     PASS, 26 of 30 (86.7%), control 17 of 20
 ====================  ==========  =============================================
 
