@@ -318,8 +318,11 @@ mutants, engine       de43d2f     PASS, 26 of 30 (86.7%), control 17 of 20
 The engine's surviving mutants are listed below. Each is a weakness of the
 bench that a better test should catch.
 
-- A metric bit (bit 8) of the leaf-against-list compare held at 0
-  (``lsd_expand``). Leaf distances above 255 are rare in the cases.
+- A metric bit (bit 8) held at 0 in the rank-select OR of the leaf metrics
+  (``lsd_expand``). By reasoning it changes nothing: ranks are unique, so the
+  accumulated value is zero whenever the OR is taken. The tool's proof did not
+  finish, and the overflow run now also carries vectors at 30 and 40 dB, whose
+  list distances set bit 8 in about 45% of entries.
 - The replace condition of the valid bits of one node store (slot 2,
   level 5) inverted (``lsd_node_store``), although the directed level-5
   problems now run in every slot.

@@ -560,7 +560,9 @@ def run_overflow():
                 values, rx, priors = directed[position]
                 channel_word, vector_word = problem_words(values, rx, priors, index, run.tag())
             else:
-                filler = random_problem(7000 + problem_number, 12.0, 2.0, index, run.tag())
+                # High SNR, so that list distances reach the upper metric bits
+                filler = random_problem(7000 + problem_number, 40.0 if problem_number % 2 else 30.0,
+                                        4.0, index, run.tag())
                 channel_word, vector_word = filler.channel_word, filler.vector_word
             run.channel(channel_word)
             run.vector(vector_word)
