@@ -308,10 +308,8 @@ check                 commit      result
 ====================  ==========  =============================================
 bench, both levels    de43d2f     PASS, 8 runs, cycles_per_vector 4.0, latency
                                   320 for every vector
-coverage, top         2cbb787     PASS, 100% of lines and branches
-                                  (``LIST_SIZE`` 12, search core before its
-                                  rebalancing)
-mutants, top          de43d2f     PASS, 29 of 30 (96.7%), control 17 of 20
+coverage, top         f1dc59c     PASS, 100% of lines and branches
+mutants, top          f1dc59c     PASS, 29 of 30 (96.7%), control 17 of 20
 mutants, engine       de43d2f     PASS, 26 of 30 (86.7%), control 17 of 20
 ====================  ==========  =============================================
 
