@@ -208,12 +208,12 @@ pin off its edge, layer or side of the spine, a top cell over an engine, a
 broken or forked top chain, a scan flop outside the top chains, or a route
 guide above M7.
 
-Development run
-===============
+Trial run
+=========
 
-The run recorded here used stand-in RTL of the top (about the planned
-register count, with a scheduler of 80 slots) from ``build/topdev`` and the
-development engine abstract, with 4 threads.
+The run recorded here placed the top from the RTL of commit f60f974 with the
+engine views written from the placed engine of the same commit, with 8
+threads (runs/2026-12-20-trial-placement.rst).
 
 Synthesis and placement
 -----------------------
@@ -223,17 +223,16 @@ The cell counts are given in the next table.
 =============================  =======  ===========
 cells                          count    area (um2)
 =============================  =======  ===========
-mapped by Yosys                15,179   2,533
-of which flip-flops            5,587    1,629
-after placement, top logic     20,883   3,768
-repair and port buffers        5,708    827
-taps and end caps              14,780   431
+mapped by Yosys                5,539
+flip-flops                     3,466    1,263
+repair and port buffers        5,826    921
+other logic                    2,061    206
+taps and end caps              16,166   471
 =============================  =======  ===========
 
-The placement used 9% of the 40,092 um2 free area in the strips and
-channels. The top chains hold 1,397, 1,397, 1,397 and 1,396 flops, and the
-longest chain link is 310 um, where the tour moves between regions.
-Detailed placement moved cells by 1.3 um on average and 57.7 um at most.
+The top chains hold 867, 867, 867 and 865 flip-flops. The die is
+564.192 um by 426.060 um (aspect 1.324), and the widest gap between two
+engines is 11.880 um.
 
 Timing
 ------
@@ -244,52 +243,43 @@ results are given in the next table.
 =====  ==========  ===========  ==========
 mode   setup WNS   setup TNS    hold WNS
 =====  ==========  ===========  ==========
-func   -417 ps     -6,306 ps    +8 ps
-shift  met         0            +8 ps
+func   +19.0 ps    0            +15.7 ps
+shift  +4,394 ps   0            +15.7 ps
 =====  ==========  ===========  ==========
 
-All about 25 failing endpoints are in the stand-in scheduler (the read
-pointer of its 80 slots and the issued read enables), which has no counterpart
-yet in the real RTL. The crossbar paths have slack to spare: at least 919 ps
-from a hop register to an engine's request pins, and 617 ps from an engine's
-``bank_rd_data`` to the return hop in the east strip. The worst port paths
-are ``scan_in`` to ``u_engine_7`` (130 ps) and a top chain end to
-``scan_out[33]`` (21 ps). No ``repair_timing`` was run.
+One slew violation is left (473 ps against 320 ps at a load-slew buffer
+input).
 
 Global-route estimate
 ---------------------
 
-``global_route -allow_congestion`` on M2 to M7, with the platform's layer
-adjustment of 0.25, needed 21 extra iterations and 7 minutes, and ended
-without overflow. The congestion report is given in the next table. This
-estimate was taken on the grid that still held M9 straps in the engine
-macro grid, which leaves M2 to M7 unchanged.
+``global_route -allow_congestion`` on M2 to M7, with a layer adjustment of
+0.25, ended without overflow after all 50 extra iterations, in 97 minutes.
+The congestion report is given in the next table.
 
 =====  =========  =======  ======  ========
 layer  resource   demand   usage   overflow
 =====  =========  =======  ======  ========
-M2     1,152,479  302,607  26.3%   0
-M3     1,486,116  264,623  17.8%   0
-M4     1,135,238  268,527  23.7%   0
-M5     1,093,663  122,044  11.2%   0
-M6     749,727    142,024  18.9%   0
-M7     792,560    9,884    1.3%    0
+M2     1,490,407  392,633  26.3%   0
+M3     1,854,363  510,195  27.5%   0
+M4     1,417,254  315,097  22.2%   0
+M5     1,362,387  233,719  17.2%   0
+M6     932,054    152,851  16.4%   0
+M7     870,324    45,367   5.2%    0
 =====  =========  =======  ======  ========
 
-The total wire length is 685,389 um over 23,131 nets. The stand-in has no
-per-engine variation of the crossbar, so the estimate covers the bus widths
-but not the final wiring of the real ingress and scheduler.
+The total wire length is 1,001,094 um over 13,601 nets.
 
 Open items
 ----------
 
-- The views are development views. The run must be repeated with the engine
-  flow's abstract, whose clock insertion delay the top's tree must match.
+- The engine views come from the placed engine with an ideal clock. The
+  top's tree must be balanced against the routed engine's insertion delay.
 - IR drop was not analysed. The bump points are recorded for the sign-off
   configuration.
 - The M9 straps over the SRAM columns are not denser than elsewhere yet.
   They need a grid that keeps the top's M9 over the rest of the engine.
 - Synthesis maps without ABC's sizing steps, which crash on the top netlist
   (stages stop after ``map``). ``repair_design`` sizes and buffers the cells instead.
-- The layout image shows cell and block outlines only and is hard to read at
-  the size of the die.
+- The global route needed all of its extra iterations, so the detailed
+  route of the top may need wider strips or layer adjustments per band.

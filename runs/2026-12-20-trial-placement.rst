@@ -42,6 +42,7 @@ hold WNS at SS, func             not reported           +15.7 ps
 setup WNS, shift                 not reported           +4,394 ps
 scan chains                      4 x 2,420              4 of 865 to 867
 static drop estimate (OpenSTA)   1.81%                  not run
+global-route overflow            not run                0 on M2 to M7
 floorplan check                  pass                   pass
 ===============================  =====================  =====================
 
@@ -50,6 +51,29 @@ and the engine's setup is met. The engine's worst path now runs in the LLR
 unit (``select_group`` to ``other_dist``), after the search core was
 rebalanced in commit f60f974. Before that, the same flow gave -3.2 ps on an
 intermediate RTL and -350 ps on the first one (Vasteras-LSD Flow, section 8).
+
+Global route of the top
+=======================
+
+``global_route -allow_congestion`` on M2 to M7 with a layer adjustment of
+0.25 ended without overflow, as the final report of the tool gives::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1490407        392633           26.34%             0 /  0 /  0
+   M3             1854363        510195           27.51%             0 /  0 /  0
+   M4             1417254        315097           22.23%             0 /  0 /  0
+   M5             1362387        233719           17.16%             0 /  0 /  0
+   M6              932054        152851           16.40%             0 /  0 /  0
+   M7              870324         45367            5.21%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1001094 um
+   [INFO GRT-0303] Global routing runtime = 01:36:49
+
+The router needed all 50 of its extra iterations to reach that, which took
+most of the 97 minutes, so the first pass had overflow in places that this
+run does not report. The 13,601 nets include the 3,456-terminal clock net,
+which is routed here without a tree. The crossbar's request bus in the
+12 um spine and the return buses in the outer strips fit, which covers
+design review row R6 at the level of a global-route estimate.
 
 Weaknesses seen
 ===============

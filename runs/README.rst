@@ -86,7 +86,7 @@ was written.
      - +19.0
      - 0
      - +15.7
-     - see record
+     - 0
      - not run
      - 2,391
      - 2026-12-20-trial-placement.rst

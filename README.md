@@ -35,6 +35,7 @@ run and commit of each.
 | engine utilization | 53% | 52.46% (123.66 x 195.21 um) | R-05 |
 | top outline | about 4:3 | 564.19 x 426.06 um, 1.324 | R-06 |
 | channels between engines | at most 12 um | 11.88 um widest | R-06 |
+| top global route | no overflow | 0 on M2 to M7 (estimate after placement) | R-06 |
 | SLVT share | at most 32% per level | engine 0% (LVT flow); top not counted | R-05 |
 | layers | engine M1-M6, top M7, M8-M9 power | not routed yet | open |
 | static IR drop | 0.8% engine, 2.2% top | engine 1.81% (estimate, default activity) | R-05 |
