@@ -90,3 +90,13 @@ was written.
      - not run
      - 2,391
      - 2026-12-20-trial-placement.rst
+   * - R-07
+     - engine
+     - route, GDS
+     - +51.9
+     - 0
+     - -3.2 (FF)
+     - 0
+     - 0 (router)
+     - n/a
+     - 2026-12-20-engine-routed.rst

@@ -19,7 +19,9 @@ in purple (trial placement, `runs/2026-12-20-trial-placement.rst`).
 ## Targets and results
 
 The design is **not signed off**. It has reached trial placement at both
-levels; clock trees, routing, GDS and the full sign-off are open. The next
+levels, and the engine has a first clock tree, route and GDS (R-07, 0 router
+violations, extracted SS setup +51.9 ps, FF hold -3.2 ps); the top's back
+end and the full sign-off are open. The next
 table gives the specification's targets against what was measured, with the
 run and commit of each.
 
@@ -92,7 +94,8 @@ runs again when the content of its inputs changes.
 
 ## Open
 
-- Clock trees, routing, fill and GDS at both levels, and the full sign-off.
+- The top's clock tree, routing and GDS, the engine's FF hold (-3.2 ps) and
+  static drop (2.01% estimate against 0.8%), and the full sign-off.
 - The engine's cell count is 1.6 times the specification's estimate at every
   legal list length (`runs/2026-12-20-list-size.rst`).
 - The locked limits plan 56,000 cells for the engine and 24,000 for the top,
