@@ -586,3 +586,366 @@ The items below are not met or were not checked at this stage.
    before ``write_db`` in a scratch copy of ``flow/place.tcl``, the check
    passed. The top's placed database shows the same fault (13,174 of 56,576
    pins).
+
+Clock tree, routing and GDS
+===========================
+
+The placed engine is taken to a routed, filled and streamed layout by three
+more stages and two steps that read their result. Each stage is one script
+that writes one database under ``build/lsd_engine``, with the same content
+stamps as the stages before it. The targets are given in the next table.
+
+============================== ============================== ========================= ==========================
+target                         script                         writes                    reports
+============================== ============================== ========================= ==========================
+``make engine-cts``            ``flow/cts.tcl``               ``4_cts.odb``             ``cts_summary.rpt``,
+                                                                                        ``cts_skew.rpt``,
+                                                                                        ``cts_setup.rpt``,
+                                                                                        ``cts_hold.rpt``,
+                                                                                        ``cts_drv.rpt``
+``make engine-route``          ``flow/route.tcl``             ``5_1_grt.odb``,          ``route_summary.rpt``,
+                                                              ``5_route.odb``           ``route_congestion.rpt``,
+                                                                                        ``route_drc.rpt``,
+                                                                                        ``route_antennas.rpt``
+``make engine-final``          ``flow/final.tcl``             ``6_final.odb``,          ``final_power.rpt``,
+                                                              ``6_final.def``,          ``final_ir_VDD.rpt``,
+                                                              ``6_final.v``,            ``final_ir_VDD.csv``,
+                                                              ``6_final.spef``          the same for VSS
+``make engine-timing``         ``flow/final_timing.tcl``      reads ``6_final.odb``     ``timing_func.rpt``,
+                                                                                        ``timing_shift.rpt``,
+                                                                                        ``timing_MODE_paths.rpt``
+``make engine-gds``            KLayout, ``def2stream.py``     ``6_final.gds``           ``gds.log``
+``make engine-routed-views``   ``flow/engine_views.tcl``      ``views/*.lib``,          ``views/views_*.log``
+                                                              ``views/lsd_engine.lef``
+============================== ============================== ========================= ==========================
+
+``make engine-back`` runs the GDS and the timing reports and every stage
+before them.
+
+Settings
+--------
+
+The settings of these stages are given in the next table. They are set in the
+scripts, next to the commands that use them.
+
+======================== ============================== =====================================================
+setting                  value                          note
+======================== ============================== =====================================================
+corners in repair        SS and FF                      both loaded in one session, the SRAM's typical view
+                                                        in each
+clock wire estimate      M5, 19 ohm/um                  ``set_wire_rc -clock -layer M5``
+clock tree buffer        ``BUFx12_ASAP7_75t_L``         root and every level
+sink clusters            12 sinks, 30 um                ``-sink_clustering_size``, ``-max_diameter``
+dummy loads              none                           see section 10.2
+SRAM clock               own ``BUFx12`` a bank          beside the nearest leaf buffer, from its input
+setup margin             10 ps after the tree,          ``repair_timing -setup_margin``
+                         5 ps at global route
+hold margin              5 ps after the tree and at     ``repair_timing -hold_margin``, with ``scan_en`` free
+                         global route
+hold buffers             up to 40% of the cells         ``-max_buffer_percent``
+signal layers            M2 to M6                       M1 for pin access in detailed routing
+clock layers             M4 to M6
+global route reserve     M2 0.50, M3 0.30,              ``set_global_routing_layer_adjustment``
+                         M4 to M6 0.20
+decap and fill           ``DECAPx1`` to ``DECAPx10``,   every gap, decap first, before detailed routing
+                         ``FILLER``, ``FILLERxp5``
+extraction               ``rcx_patterns.rules``         the platform's one set, read for every corner
+static drop              TT, 0.70 V                     default activity, 4 mW a SRAM, fed on the M6 straps
+======================== ============================== =====================================================
+
+Clock tree
+----------
+
+The tree is built with the functional SDC and the clock ideal. The platform
+estimates clock wires at 51 ohm/um, which builds a tree for wires slower than
+the M4 to M6 wires that it gets, so the estimate is set to M5. The tree
+builder would put the three SRAMs on a macro tree of their own, clocked ahead
+of the registers. Their ``clk`` pins are therefore disconnected before the
+tree is built. Afterwards each bank gets a ``BUFx12_ASAP7_75t_L`` of its own,
+placed west of its halo at the height of its clock pin and fed from the input
+net of the register tree's leaf buffer nearest to that pin, so that the SRAM
+is clocked with the registers around it. In a first trial the SRAM pin was put
+on the leaf net itself, and its 25 fF made the registers on that leaf late
+enough to need hold buffers at the bank port. The tree builder's dummy loads
+are ``CKINVDC`` cells, which it finds in no LEF while two corners are loaded
+(CTS-0118), so it runs without them.
+
+After the tree the SDC is read again with ``::clock_tree_built`` set, which
+propagates the clock and counts the port delays from the register nearest to
+the mean arrival. Setup is repaired with ``scan_en`` held at 0 as in the SDC.
+Hold is repaired with ``scan_en`` free, so that the scan paths into ``SI`` are
+repaired too, and setup is then checked again with ``scan_en`` held. Held
+free for setup, ``scan_en`` put 600 ps of input delay and its buffer tree in
+front of every ``SE`` pin at the functional period (745 ps of negative
+slack), a budget that applies only in shift mode at 10 ns.
+
+Routing
+-------
+
+Global routing reserves part of each layer, most on M2 and M3, where the
+cells' pins are reached. The reserves were judged on a trial global route of
+the placed engine and kept, because no layer overflowed. Setup, slew and hold
+are repaired again on the global-route parasitics, and each repair is followed
+by legalization and an incremental global route. The database is saved as
+``5_1_grt.odb`` at that point. Decap cells, and filler cells where no decap
+fits, then fill every gap. Decap cells carry M1 shapes, so they are placed
+before detailed routing and the router keeps its wires clear of them. The
+placer stops on a gap that the decap cells alone can't fill (DPL-0002), so
+both kinds are placed in one call. The kit has no
+antenna rules, so ``repair_antennas`` and ``check_antennas`` find nothing.
+The detailed router runs on M1 to M6 and the stage fails if it leaves a
+violation or an unrouted net.
+
+Fill, views and GDS
+-------------------
+
+``flow/final.tcl`` checks the placement, connects the supply pins of every
+cell and writes the database, the DEF and the netlist without taps, fill and
+decap. It then extracts the parasitics with
+the platform's rules, after the database and DEF are written, because
+extraction drops the router's patches.
+
+The GDS is streamed by KLayout with the flow's ``def2stream.py`` from the DEF,
+with the kit's LVT cell GDS merged in. The technology file names its LEFs
+relative to the DEF's folder, so a run-time copy is written to
+``build/lsd_engine``. ``fakeram7_64x256`` ships no layout, so it stays an
+empty cell (``GDS_ALLOW_EMPTY``) that sign-off takes as a black box with its
+LEF pins. Any other empty cell fails the target. Without the allowance the
+merge of the placed engine stopped with exit status 1 and::
+
+   [ERROR] LEF Cell 'fakeram7_64x256' has no matching GDS/OAS cell. Cell will be empty.
+
+``make engine-timing`` reads the final database once for each mode, with SS,
+TT and FF defined as corners. The platform has one set of extraction rules,
+so every corner reads the same SPEF, but each by its own ``read_spef
+-corner``. The worst setup and hold slack and the mean clock arrival of each
+corner go to ``timing_MODE.rpt``, and the worst paths to
+``timing_MODE_paths.rpt``. In shift mode ``scan_en`` is held at 1 and
+OpenSTA passes no clock edge through the clock gates, so the gated registers
+are not timed in that report.
+
+``make engine-routed-views`` writes the top's timing views and abstract from
+the final database. ``flow/engine_views.tcl`` reads the SDC with the clock
+ideal and estimates wires from placement, so a run-time wrapper sets
+``::clock_tree_built`` and reads the extracted SPEF in place of the estimate.
+The views then carry the engine's clock insertion delay, one corner a
+session and without the input driver.
+
+Power grid and static drop
+--------------------------
+
+``flow/final.tcl`` checks each supply net with ``check_power_grid``, which
+writes ``final_grid_NET.rpt`` only when it finds a fault, and estimates the static drop with ``analyze_power_grid``, fed on the M6 straps,
+which are the engine's supply pins. Power is taken at TT from OpenSTA's
+default switching activity with the extracted parasitics, and each SRAM is
+set to 4 mW. This is an estimate, since sign-off computes the drop from the
+power of its own workload.
+
+Runs
+----
+
+The stages were run on the placed engine of the RTL with 9,474 flip-flops
+(48,964 cells, setup WNS +76.5 ps at SS with an ideal clock), in a scratch
+build folder and with ``NUM_THREADS`` = 8 unless stated. The RTL changed in
+the working tree during the runs, so the placed database and the synthesised
+netlist were copied first and the stages run from those copies.
+
+Three trees were built. The first hung the SRAM clock pins on the nearest
+leaf nets, with the tree builder's default clusters and a hold margin of
+10 ps. Hold repair stopped at its buffer limit (RSZ-0060) after 10,044 hold
+buffers with 23 ps still missing. The next two gave each SRAM its own buffer
+and repaired hold to 5 ps, and are compared in the next table at SS, with
+placement parasitics. Arrivals are the mean of the early and late clock
+arrival at each register's clock pin, as sign-off takes them.
+
+============================== ================== ==================
+figure                         default clusters   12 sinks, 30 um
+============================== ================== ==================
+register arrivals at SS        318.3 to 368.9 ps  318.7 to 363.4 ps
+SRAM arrivals at SS            367.3 to 373.0 ps  361.4 to 368.1 ps
+register arrivals at FF        181.5 to 217.0 ps  182.0 to 209.9 ps
+mean arrival SS / FF           340.6 / 195.2 ps   340.4 / 195.0 ps
+hold endpoints before repair   5,125              5,176
+hold buffers                   8,663              8,353
+setup WNS at SS after repair   +21.6 ps           +10.5 ps
+hold WNS at FF after repair    +4.9 ps            +4.8 ps
+cells after the stage          56,267             55,838
+============================== ================== ==================
+
+The smaller clusters were kept for the tighter spread and the fewer hold
+buffers. The clock stage took 569 s with 6 threads.
+
+Global routing of the clock stage's database used at most 42.6% of the M3
+tracks left after the reserves, as given in the next table, and no layer
+overflowed. Setup repair at global route resized 8 cells and added 4 buffers,
+and hold repair with the 5 ps margin added 7 buffers. One endpoint
+(``bank_rd_data[175]`` at ``SI``) was left at +1.5 ps, inside the margin.
+
+======== ============ ============ =========
+layer    tracks left  used         share
+======== ============ ============ =========
+M2       316,137      126,723      40.1%
+M3       618,556      263,593      42.6%
+M4       516,941      120,127      23.2%
+M5       549,634      75,172       13.7%
+M6       443,217      18,133       4.1%
+======== ============ ============ =========
+
+The detailed router found 14,840 violations after its first pass, 2,550 after
+the second, 2,082 after the third and none after the fourth. It took about
+55 minutes with 8 threads on a shared machine. The routed nets have the wire
+lengths given in the next table, with 557,436 vias.
+
+======== ==============
+layer    wire (um)
+======== ==============
+M2       66,873
+M3       154,344
+M4       73,844
+M5       42,793
+M6       12,387
+total    350,242
+======== ==============
+
+The first complete detailed route ended in a fault of the stage's own Tcl
+(a wire length read through an accessor that returns a pointer), after
+routing and before the database was written. The stage now writes
+``5_route.odb`` right after the router, and the routing was run again from
+``5_1_grt.odb``.
+
+After extraction the routed engine has the slack given in the next table
+(``make engine-timing``). Insertion is the mean clock arrival at the
+registers.
+
+======== ======= ================== ================= ===============
+mode     corner  setup WNS (ps)     hold WNS (ps)     insertion (ps)
+======== ======= ================== ================= ===============
+func     SS      +51.9              +12.7             298.6
+func     TT      +356.4             +5.2              219.2
+func     FF      +414.8             -3.2              174.6
+shift    SS      +4,625.8           +21.8             305.0
+shift    TT      +4,730.7           +9.9              224.3
+shift    FF      +4,776.3           -3.2              178.9
+======== ======= ================== ================= ===============
+
+Setup came out 42 ps better than at global route (+9.5 ps at SS). Two
+endpoints miss hold at FF, by 4.0 ps in all, both at data inputs of the
+result bank (``u_result_bank.u_ram/wd_in[203]`` is the worst). The path is
+given below. The bank's clock buffer drives the 25 fF clock pin and is
+17 ps slower than a leaf buffer, so the SRAM is clocked 39 ps after the
+launching register at FF::
+
+   171.8 ^ u_loader.queue_tag[4][11]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+   251.5 ^ u_result_bank.u_ram/wd_in[203] (fakeram7_64x256)
+   210.6 ^ u_result_bank.u_ram/clk (fakeram7_64x256)
+    50.0   library hold time
+    -3.2   slack (VIOLATED)
+
+Thirteen pins exceed the 320 ps slew limit at SS after extraction, the worst
+``_63766_/Y`` (``INVx1``) at 386 ps. They were within the limit on the
+global-route estimate, where ``repair_design`` last ran.
+
+The static drop estimate is given in the next table. OpenSTA gives 76 mW at
+TT with default activity, and with each SRAM set to 4 mW in place of its
+Liberty figure the grid carries 81 mW.
+``check_power_grid`` found both nets connected.
+
+======== ============== ============== ==============
+net      worst drop     worst (%)      mean drop
+======== ============== ============== ==============
+VDD      14.1 mV        2.01           0.84 mV
+VSS      11.5 mV        1.65           0.84 mV
+======== ============== ============== ==============
+
+The routed views for the top carry the insertion delay. The clock to
+``bank_rd_data[0]`` at SS and the smallest load is 457 ps in the routed view,
+against 270 ps in the view of the placed engine with its ideal clock.
+
+The run times of the stages are given in the next table.
+
+============================= =================
+stage                         time
+============================= =================
+clock tree and repair         569 s (6 threads)
+global route and repair       about 10 min
+decap, fill, detailed route   about 55 min
+final views and drop          175 s
+GDS                           under 1 min
+timing, both modes            about 2 min
+routed views, three corners   about 2 min
+============================= =================
+
+Sign-off
+--------
+
+``signoff run signoff/lsd_engine.toml -D stage_dir=build/back/lsd_engine
+--out build/so/engine_full -j 8 --only layout,timing,logic,decks,project``
+judged the scratch build. It ended with ``SIGNOFF FAIL`` after about 14
+minutes. Its figures agree with the flow's own reports to the picosecond on
+setup (+51.9 ps) and hold (-3.2 ps). The main figures are given in the next
+table.
+
+============================== ================== ==========
+figure                         value              limit
+============================== ================== ==========
+placed cells                   56,683
+utilization                    56.96%
+mean clock arrival SS / FF     298.6 / 174.6 ps
+clock skew                     43.5 ps
+port register skew             20.1 ps            62.5 ps
+clock slew at TT               39.7 ps            60 ps
+wire length                    350,242 um
+router violations              0                  0
+DRC markers outside stock      0                  0
+power on the workload          32.5 mW
+static drop                    0.24% (1.6 mV)     0.8%
+============================== ================== ==========
+
+The checks placement, grid, routing, macros, power, ir, drc, lvs, equiv,
+structure, crossings, size, corners, parasitics, clocks, sdc, constrained and
+exceptions passed. The failing items are given in the next table.
+
+=========== ===================================================================
+check       item
+=========== ===================================================================
+slack       ``hold/func/FF`` and ``hold/shift/FF``: -3.2 ps, 2 of 19,870
+            endpoints, 4.0 ps in all, at ``u_result_bank.u_ram/wd_in``
+electrical  ``slew/func/SS`` and ``slew/shift/SS``: 13 pins over 320 ps, worst
+            ``_63766_/Y`` at 386 ps
+rtl         3,983 of 8,281 registers and 22 SRAM inputs differ from the RTL,
+            which changed in the working tree after the netlist was
+            synthesised
+record      ``runs/signoff.csv`` has no row for ``lsd_engine``
+=========== ===================================================================
+
+Open items
+----------
+
+The items below are not met or were not checked by these stages.
+
+#. Hold misses by 3.2 ps at FF at two inputs of the result bank. Each bank's
+   clock buffer drives its 25 fF pin 17 ps slower than a leaf buffer drives
+   its registers. A smaller delay to the SRAM pin, or a hold margin at the
+   SRAM inputs, is needed, with a new route.
+#. Thirteen pins exceed the slew limit at SS after extraction. A
+   ``repair_design`` on the extracted parasitics, followed by an incremental
+   route, is not part of the flow yet.
+#. The runs used the netlist and placement of the RTL as synthesised at the
+   start, and the RTL has changed since, so the ``rtl`` check fails. The
+   stages must run again from synthesis once the RTL settles.
+#. Hold repair added 8,353 buffers after the tree, 15% of the cells. Most
+   repair scan hops between registers on different leaves, where the 5%
+   derate on about 340 ps of insertion at SS adds up to 34 ps to the skew.
+   Stitching the chains by clock leaf would remove most of them.
+#. The flow's own static drop estimate (2.01% on VDD) uses default activity
+   and is above the engine's 0.8% limit. Sign-off's drop on its workload is
+   0.24%.
+#. No SLVT cell is used. Setup is met with LVT only.
+#. In shift mode the flow's reports leave the gated registers untimed, since
+   OpenSTA passes no clock edge through a clock gate whose test enable is
+   held at 1. Sign-off times them.
+#. ``flow/engine_views.tcl`` reads the SDC with ideal clocks and estimates
+   wires from placement. ``make engine-routed-views`` wraps it for the routed
+   engine until the script itself reads the SPEF and marks the tree as built.
+#. The route stage's check that fails on router violations was seen to count
+   a violation only on a hand-made report line, not on a routed block.
