@@ -40,10 +40,10 @@ run and commit of each.
 | top global route | no overflow | 0 on M2 to M7 (estimate after placement) | R-06 |
 | SLVT share | at most 32% per level | engine 0% (LVT flow); top not counted | R-05 |
 | layers | engine M1-M6, top M7, M8-M9 power | not routed yet | open |
-| static IR drop | 0.8% engine, 2.2% top | engine 1.81% (estimate, default activity) | R-05 |
+| static IR drop | 0.8% engine, 2.2% top | engine 0.24% (sign-off, workload, first routed engine); top not run | R-07 |
 | mutants | 85% of 30, 70% of 20 in control | engine 26/30 and 17/20, top 29/30 and 17/20 | `signoff run --only mutants`, f1dc59c |
 | coverage | 90% of lines and branches | top 100% and 100% | `signoff run --only coverage`, f1dc59c |
-| sign-off | SIGNOFF PASS at both levels | lock, design, bench, mutants pass; the rest not run | `signoff run --only`, de43d2f |
+| sign-off | SIGNOFF PASS at both levels | engine: 19 checks pass incl. drc, lvs, ir; slack (FF hold -3.2 ps), electrical, rtl, record fail; top: lock, design, bench, mutants pass | R-07; `signoff run --only`, f1dc59c |
 
 Figures that rest on the SRAM's typical-only Liberty (every path through an
 SRAM) are estimates.
