@@ -172,7 +172,9 @@ repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 # are repaired too. Setup is judged with it held low, as in the SDC,
 # because the 600 ps budget of scan_en applies in shift mode at 10 ns.
 unset_case_analysis [get_ports scan_en]
+sram_hold_guard 1
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 40
+sram_hold_guard 0
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 

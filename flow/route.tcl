@@ -50,8 +50,10 @@ global_route \
 set route_setup_margin 5
 set route_hold_margin  5
 
+# Slew and capacitance are repaired with a margin, since extraction of
+# the first routed engine read 13 pins up to 386 ps against 320 ps
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 
 global_route -start_incremental
 detailed_placement
@@ -60,7 +62,9 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+sram_hold_guard 1
 repair_timing -hold -hold_margin $route_hold_margin
+sram_hold_guard 0
 set_case_analysis 0 [get_ports scan_en]
 
 global_route -start_incremental

@@ -46,3 +46,27 @@ proc macro_of_bank {bank} {
     }
     return [lindex $found 0]
 }
+
+# The SRAM model asks 50 ps of hold at every corner, and extraction read
+# up to 8 ps less hold slack at its inputs than the global-route estimate.
+# During hold repair the SRAM clock pins get a larger hold uncertainty
+# than the SDC's 10 ps, so that their inputs are repaired with a guard
+# band; the SDC's value is restored afterwards.
+set sram_hold_guard_ps 20
+
+proc sram_clock_pins {} {
+    return [get_pins -of_objects [get_cells -filter "ref_name == $::macro_master" *] \
+                -filter "name == clk"]
+}
+
+proc sram_hold_guard {on} {
+    set pins [sram_clock_pins]
+    if {![llength $pins]} {
+        error "sram_hold_guard: no SRAM clock pin found"
+    }
+    if {$on} {
+        set_clock_uncertainty -hold [expr {10 + $::sram_hold_guard_ps}] $pins
+    } else {
+        unset_clock_uncertainty -hold $pins
+    }
+}
