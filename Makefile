@@ -149,3 +149,4 @@ clean-engine:
 -include flow/ci.mk
 
 -include flow/checks.mk
+-include flow/signoff.mk

@@ -92,7 +92,7 @@ inputs, the engines' reset and ``scan_en``.
 band                   width     M4 tracks  M6 tracks  wires
 =====================  ========  =========  =========  =========================
 spine                  11.88 um  247        185        about 320
-north or south strip   11.88 um  247        185        224 (208 return, 16 scan)
+north or south strip   11.88 um  247        185        208 return
 =====================  ========  =========  =========  =========================
 
 The spine keeps about a quarter of its M4 and M6 tracks free before the
@@ -102,34 +102,38 @@ local wiring of the hop registers.
 Pins
 ====
 
-All top-level pins are on M4 and M6, alternating between the two layers,
-each on a track of its layer. The plan is given in the next table, south to
-north along each edge.
+The functional, clock, reset and top scan pins are on M4 and M6, alternating
+between the two layers, each on a track of its layer. The engine scan outputs
+are on M5. The plan is given in the next table, south to north along the west
+and east edges and west to east along the north and south edges.
 
-====================================  ====  ===================================
-pins                                  edge  position
-====================================  ====  ===================================
-``scan_out[31:16]`` (engines 4 to 7)  west  south strip band
-``vec_valid``, ``vec_ready``,         west  south engine row band
+====================================  =====  ==================================
+pins                                  edge   position
+====================================  =====  ==================================
+``vec_valid``, ``vec_ready``,         west   south engine row band
 ``vec_data``
-``scan_in[35:0]``, ``rst_n``,         west  spine band, ``clk`` in the middle
+``scan_in[35:0]``, ``rst_n``,         west   spine band, ``clk`` in the middle
 ``scan_en``, ``scan_out[35:32]``,
 ``clk``
-``chan_valid``, ``chan_ready``,       west  north engine row band
+``chan_valid``, ``chan_ready``,       west   north engine row band
 ``chan_data``
-``scan_out[15:0]`` (engines 0 to 3)   west  north strip band
-``llr_valid``, ``llr_data``           east  centred on the spine, 0.9 of the
-                                            die height
-====================================  ====  ===================================
+``scan_out[15:0]`` (engines 0 to 3)   north  above each engine's own
+                                             ``scan_out`` pins, same tracks
+``scan_out[31:16]`` (engines 4 to 7)  south  below each engine's own
+                                             ``scan_out`` pins, same tracks
+``llr_valid``, ``llr_data``           east   centred on the spine, 0.9 of the
+                                             die height
+====================================  =====  ==================================
 
 ``rst_n`` enters beside the clock because the reset stages sit in the west
 strip and the staged reset runs along the spine to every engine's
-spine-facing edge, as the request bus does. The scan pins stay on the west
-edge with the other tester-side controls. The engines' scan inputs face the
-spine, so ``scan_in`` enters in the spine band, and their scan outputs are
-on the outer edge, so each row's ``scan_out`` bits return along its own strip
-to the west corner. The top's own chains start and end in the west strip,
-where most of its flops are placed.
+spine-facing edge, as the request bus does. The engines' scan inputs face the
+spine, so ``scan_in`` enters in the spine band. Their scan outputs are on the
+engine's outer edge, and each leaves the die straight across the outer strip.
+In the first layout these outputs returned along the strips to the west
+corner, and the chains of the eastern engines then missed the functional
+output budget of 625 ps by up to 240 ps after the clock tree. The top's own
+chains start and end in the west strip, where most of its flops are placed.
 
 Power grid
 ==========

@@ -17,6 +17,7 @@ set engine_master       lsd_engine
 set engine_lef          $::env(ENGINE_LEF)
 set engine_lib_slow     $::env(ENGINE_LIB_SLOW)
 set engine_lib_fast     $::env(ENGINE_LIB_FAST)
+set engine_lib_typical  $::env(ENGINE_LIB_TYPICAL)
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -67,6 +68,7 @@ set aspect_band         0.05
 set pin_layers          {M4 M6}
 set pin_depth           0.240
 set pin_width_M4        0.024
+set pin_width_M5        0.024
 set pin_width_M6        0.032
 set track_offset_M4     0.012
 set track_pitch_M4      0.048
@@ -134,3 +136,29 @@ set place_pad_detail    0
 
 set top_scan_chains     4
 set top_scan_first      32
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set clock_buffer           BUFx12_ASAP7_75t_L
+set clock_cluster_size     12
+set clock_cluster_diameter 30
+set clock_min_layer        M4
+
+set cts_setup_margin       10
+set cts_hold_margin        5
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set route_setup_margin     5
+set route_hold_margin      10
+
+# Share of each layer's tracks held back from the global router
+set route_adjustment       {M2 0.40 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+set fill_cells             {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                            DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+                            FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -3,7 +3,7 @@
 # Sign-off configuration of the subsystem top level
 # ----------------------------------------------------------------------
 
-include  = "signoff/lsd_top.limits.toml"
+include  = ["signoff/lsd_top.limits.toml", "signoff/lsd_top.sources.toml"]
 design   = "designs/lsd_top.json"
 patience = 4
 

@@ -191,17 +191,6 @@ proc place_edge_pins {edge names low high} {
     }
 }
 
-proc engine_scan_outputs {engines} {
-    set names {}
-    foreach name $engines {
-        regexp {u_engine_(\d+)} $name -> engine
-        for {set chain 0} {$chain < 4} {incr chain} {
-            lappend names "scan_out\[[expr {4 * $engine + $chain}]\]"
-        }
-    }
-    return $names
-}
-
 set spine_low   [expr {$south_y + $engine_height}]
 set spine_high  $north_y
 set north_top   [expr {$north_y + $engine_height}]
@@ -221,9 +210,21 @@ place_edge_pins west $spine_pins $spine_low $spine_high
 place_edge_pins west [concat chan_valid chan_ready [bus_bits chan_data]] $north_y $north_top
 place_edge_pins west [concat vec_valid vec_ready [bus_bits vec_data]] $south_y $spine_low
 
-# West edge, outer strips: engine chains return along their own row
-place_edge_pins west [engine_scan_outputs $south_engines] 0 $south_y
-place_edge_pins west [engine_scan_outputs $north_engines] $north_top $die_height
+# North and south edges: each engine's chain outputs leave the die straight
+# across the outer strip from the engine's own scan_out pins, on M5 and on
+# the same tracks. Returned along a strip to the west corner, the chains of
+# the far engines missed the functional output budget by 240 ps.
+foreach name [concat $north_engines $south_engines] {
+    regexp {u_engine_(\d+)} $name -> engine
+    set north [expr {$name in $north_engines}]
+    set y     [expr {$north ? $die_height - $pin_depth / 2 : $pin_depth / 2}]
+    for {set chain 0} {$chain < 4} {incr chain} {
+        set box [[[$block findInst $name] findITerm "scan_out\[$chain\]"] getBBox]
+        set x   [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        place_pin -pin_name "scan_out\[[expr {4 * $engine + $chain}]\]" -layer M5 \
+            -location [list $x $y] -pin_size [list $pin_width_M5 $pin_depth] -force_to_die_boundary
+    }
+}
 
 # East edge: LLR port centred on the spine
 set east_pins [concat llr_valid [bus_bits llr_data]]

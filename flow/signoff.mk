@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------
+# signoff.mk
+# Full rebuild and sign-off of both levels
+# ----------------------------------------------------------------------
+
+SIGNOFF_DIR   := $(BUILD_DIR)/signoff
+SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?= --record
+
+.PHONY: signoff signoff-engine signoff-top signoff-checks top-back
+
+# The engine is signed off first, because the top takes the engine's
+# power and views from its routed database
+signoff: signoff-engine signoff-top signoff-checks
+
+signoff-engine: engine-gds engine-timing engine-routed-views
+	signoff run signoff/lsd_engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	    --out $(SIGNOFF_DIR)/lsd_engine 2>&1 | tee $(BUILD_DIR)/signoff_engine.log
+	@grep -q '^SIGNOFF \(PASS\|OPEN\)' $(BUILD_DIR)/signoff_engine.log
+
+top-back: top-gds top-sources
+signoff-top: signoff-engine top-back
+	signoff run signoff/lsd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	    --out $(SIGNOFF_DIR)/lsd_top 2>&1 | tee $(BUILD_DIR)/signoff_top.log
+	@grep -q '^SIGNOFF \(PASS\|OPEN\)' $(BUILD_DIR)/signoff_top.log
+
+# The project's own checks on the final databases of both levels
+signoff-checks: top-back
+	$(MAKE) --no-print-directory checks \
+	    ENGINE_CHECK_ODB=$(BUILD_DIR)/lsd_engine/6_final.odb \
+	    TOP_CHECK_ODB=$(BUILD_DIR)/lsd_top/6_final.odb \
+	    CTS_CHECK_ODB=$(BUILD_DIR)/lsd_engine/6_final.odb
+	$(MAKE) --no-print-directory check-routing-layers ROUTE_LEVEL=top \
+	    ROUTED_CHECK_ODB=$(BUILD_DIR)/lsd_top/6_final.odb
+	$(MAKE) --no-print-directory flat-timing hier-clock

@@ -1,0 +1,144 @@
+# ----------------------------------------------------------------------
+# cts.tcl
+# Clock tree and post-tree repair of the top
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/top.tcl
+
+read_db $out_dir/3_place.odb
+set block [ord::get_db_block]
+
+# Slow and fast corners in one session, so that repair sees both
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach lib [kit_libs $corner] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_liberty -corner SS $engine_lib_slow
+read_liberty -corner FF $engine_lib_fast
+
+read_sdc $::env(TOP_SDC_FUNC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_route_layer-$max_route_layer \
+    -clock $clock_min_layer-$max_route_layer
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Estimated with M5, as at the engine, to avoid an oversized tree
+set_wire_rc -clock -layer M5
+
+# The engines' views give their insertion delay (max_clock_tree_path),
+# which the tree builder balances against the top's register tree, so
+# that the registers on both sides of a bank port are clocked together
+clock_tree_synthesis \
+    -root_buf              $clock_buffer \
+    -buf_list              $clock_buffer \
+    -sink_clustering_enable \
+    -sink_clustering_size  $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+
+# ----------------------------------------------------------------------
+# Constraints with the built tree
+# ----------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FUNC)
+
+detailed_placement
+estimate_parasitics -placement
+
+# Clock arrival at the top's registers and at the engines' registers
+# (clock pin plus the view's insertion delay), per corner
+proc engine_insertion_ps {corner} {
+    set lib [expr {$corner eq "SS" ? $::engine_lib_slow : $::engine_lib_fast}]
+    set text [read [open $lib]]
+    if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
+              $text -> rise]} {
+        error "no max_clock_tree_path for clk in $lib"
+    }
+    return $rise
+}
+
+proc arrival_report {} {
+    set lines {}
+    foreach corner {SS FF} {
+        set insertion [engine_insertion_ps $corner]
+        set top {}
+        set engines {}
+        dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+            set time [sta::time_sta_ui [dict get $corners $corner]]
+            if {[[$pin instance] cell] ne "" && [[[$pin instance] cell] name] eq $::engine_master} {
+                lappend engines [expr {$time + $insertion}]
+            } else {
+                lappend top $time
+            }
+        }
+        foreach kind {top engines} {
+            set times [lsort -real [set $kind]]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            lappend lines [format "%-28s %10.1f" ${kind}_arrival_min_${corner}_ps [lindex $times 0]]
+            lappend lines [format "%-28s %10.1f" ${kind}_arrival_mean_${corner}_ps $mean]
+            lappend lines [format "%-28s %10.1f" ${kind}_arrival_max_${corner}_ps [lindex $times end]]
+        }
+        lappend lines [format "%-28s %10.1f" engine_insertion_${corner}_ps $insertion]
+    }
+    return $lines
+}
+
+puts [join [arrival_report] \n]
+report_checks -path_delay max -format end -group_path_count 5 -digits 1 > $out_dir/cts_before_repair.rpt
+report_checks -path_delay min -format end -group_path_count 5 -digits 1 >> $out_dir/cts_before_repair.rpt
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+
+# Hold is repaired with scan enable free, so that the shift paths get
+# repair too
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 40
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0
+
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+write_db $out_dir/4_cts.odb
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+set summary [open $out_dir/cts_summary.rpt w]
+foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    puts $summary [format "%-28s %10.1f" setup_wns_${corner}_ps \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    puts $summary [format "%-28s %10.1f" setup_tns_${corner}_ps \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+    puts $summary [format "%-28s %10.1f" hold_wns_${corner}_ps \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+foreach line [arrival_report] {
+    puts $summary $line
+}
+close $summary
+
+report_clock_skew -setup -digits 1 > $out_dir/cts_skew.rpt
+report_clock_skew -hold -digits 1 >> $out_dir/cts_skew.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $out_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $out_dir/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/cts_drv.rpt
+report_design_area

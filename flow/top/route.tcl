@@ -1,0 +1,116 @@
+# ----------------------------------------------------------------------
+# route.tcl
+# Global route, repair, fill and detailed route of the top
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/top.tcl
+
+read_db $out_dir/4_cts.odb
+set block [ord::get_db_block]
+
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach lib [kit_libs $corner] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_liberty -corner SS $engine_lib_slow
+read_liberty -corner FF $engine_lib_fast
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FUNC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+set_routing_layers -signal $min_route_layer-$max_route_layer \
+                   -clock  $clock_min_layer-$max_route_layer
+
+dict for {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route \
+    -congestion_iterations   50 \
+    -congestion_report_file  $out_dir/route_congestion.rpt \
+    -verbose
+
+# ----------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design -slew_margin 15 -cap_margin 15
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $route_hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+check_placement -verbose
+estimate_parasitics -global_routing
+
+set summary [open $out_dir/route_summary.rpt w]
+foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    puts $summary [format "%-28s %12.1f" grt_setup_wns_${corner}_ps \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    puts $summary [format "%-28s %12.1f" grt_setup_tns_${corner}_ps \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+    puts $summary [format "%-28s %12.1f" grt_hold_wns_${corner}_ps \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+flush $summary
+
+write_db $out_dir/5_1_grt.odb
+
+# ----------------------------------------------------------------------
+# Decap, fill and antennas
+# ----------------------------------------------------------------------
+
+# Decap and fill go in before detailed routing, because decap carries M1
+# shapes that the router must see
+filler_placement -prefix FILL_ $fill_cells
+global_connect
+check_placement -verbose
+
+repair_antennas
+check_antennas -report_file $out_dir/route_antennas.rpt
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+detailed_route \
+    -output_drc             $out_dir/route_drc.rpt \
+    -droute_end_iter        64 \
+    -verbose                1
+
+write_db $out_dir/5_route.odb
+check_antennas -report_file $out_dir/route_antennas.rpt
+
+set violations 0
+if {[file exists $out_dir/route_drc.rpt]} {
+    set report [open $out_dir/route_drc.rpt]
+    set violations [regexp -all -line {violation type} [read $report]]
+    close $report
+}
+puts $summary [format "%-28s %12d" route_violations $violations]
+close $summary
+
+if {$violations || ![design_is_routed]} {
+    error "route: $violations violations after detailed routing, see $out_dir/route_drc.rpt"
+}
