@@ -81,11 +81,26 @@ puts $constraint_file "set_driving_cell [lindex $synth_buffer 0]"
 puts $constraint_file "set_load 3.898"
 close $constraint_file
 
-set lib_args {}
-foreach lib $map_libs {
-    lappend lib_args -liberty $lib
+# ABC finds no inverter when the kit's logic libraries are given one by
+# one, and then maps ~c & d as c & d without a warning beyond its genlib
+# reader's. The libraries are merged below the header of the first, as
+# at the engine.
+set logic_lib $lib_copy_dir/asap7sc7p5t_logic_LVT_SS.lib
+set merged [open $logic_lib w]
+foreach lib [lrange $map_libs 1 end] {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set first_cell [string first "\n  cell (" $text]
+    if {$lib eq [lindex $map_libs 1]} {
+        puts -nonewline $merged [string range $text 0 [expr {$first_cell - 1}]]
+    }
+    puts -nonewline $merged [string range $text $first_cell [expr {[string last "\}" $text] - 1}]]
 }
-abc -script $synth_abc_script {*}$lib_args {*}$dont_use_args \
+puts $merged "\n\}"
+close $merged
+
+abc -script $synth_abc_script -liberty $logic_lib {*}$dont_use_args \
     -constr $abc_constraints -D $synth_period_ps
 
 setundef -zero
@@ -99,7 +114,7 @@ insbuf -buf {*}$synth_buffer
 # ----------------------------------------------------------------------
 
 tee -o $out_dir/synth_check.rpt check -assert -mapped
-tee -o $out_dir/synth_stat.rpt stat {*}$lib_args -liberty $engine_lib_slow
+tee -o $out_dir/synth_stat.rpt stat -liberty $seq_lib -liberty $logic_lib -liberty $engine_lib_slow
 
 # Eight engines, each kept whole
 select -assert-count 8 t:$engine_master
