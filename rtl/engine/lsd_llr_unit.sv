@@ -319,8 +319,18 @@ module lsd_llr_unit
   // ====================================================================
 
 `ifndef SYNTHESIS
+  // Judged only after the first reset has reached this engine, because
+  // until then its reset stages hold their power-up values.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       list_overrun : assert (!list_valid || !(capture_valid || select_active || difference_valid || scaling_valid));
     end
   end

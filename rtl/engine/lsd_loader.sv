@@ -160,6 +160,16 @@ module lsd_loader
   // ====================================================================
 
 `ifndef SYNTHESIS
+  // Judged only after the first reset has reached this engine, because
+  // until then its reset stages hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [POINTER_BITS:0] queue_count;
 
   always_ff @(posedge clk) begin
@@ -171,7 +181,7 @@ module lsd_loader
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       queue_overflow : assert (!vector_write || result_done || queue_count < (POINTER_BITS + 1)'(QUEUE_DEPTH));
       queue_underflow : assert (!result_done || queue_count != '0);
       load_overrun : assert (!vector_write || !(fetch || vector_wait || load_valid));
