@@ -112,23 +112,27 @@ pins                                  edge   position
 ====================================  =====  ==================================
 ``vec_valid``, ``vec_ready``,         west   south engine row band
 ``vec_data``
-``scan_in[35:0]``, ``rst_n``,         west   spine band, ``clk`` in the middle
-``scan_en``, ``scan_out[35:32]``,
-``clk``
+``scan_in`` of engines 0, 1, 4, 5     west   spine band, ``clk`` in the middle
+and of the top chains (32 to 35),
+``rst_n``, ``scan_en``,
+``scan_out[35:32]``, ``clk``
 ``chan_valid``, ``chan_ready``,       west   north engine row band
 ``chan_data``
 ``scan_out[15:0]`` (engines 0 to 3)   north  above each engine's own
                                              ``scan_out`` pins, same tracks
 ``scan_out[31:16]`` (engines 4 to 7)  south  below each engine's own
                                              ``scan_out`` pins, same tracks
-``llr_valid``, ``llr_data``           east   centred on the spine, 0.9 of the
-                                             die height
+``scan_in`` of engines 2, 3, 6, 7     east   spine band
+``llr_valid``, ``llr_data``           east   0.9 of the die height centred on
+                                             the spine, less the spine band
 ====================================  =====  ==================================
 
 ``rst_n`` enters beside the clock because the reset stages sit in the west
 strip and the staged reset runs along the spine to every engine's
 spine-facing edge, as the request bus does. The engines' scan inputs face the
-spine, so ``scan_in`` enters in the spine band. Their scan outputs are on the
+spine, so ``scan_in`` enters in the spine band, from the nearer of the west
+and east edges. Entered from the west, the inputs of engine 7 missed the
+functional input budget of 500 ps by 100 ps after the clock tree. Their scan outputs are on the
 engine's outer edge, and each leaves the die straight across the outer strip.
 In the first layout these outputs returned along the strips to the west
 corner, and the chains of the eastern engines then missed the functional

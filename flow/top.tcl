@@ -78,6 +78,8 @@ set track_pitch_M6      0.064
 # Share of an edge segment left free at each end
 set pin_edge_margin     1.000
 
+set east_scan_engines   {u_engine_2 u_engine_3 u_engine_6 u_engine_7}
+
 set max_route_layer     M7
 set min_route_layer     M2
 
@@ -145,6 +147,14 @@ set clock_buffer           BUFx12_ASAP7_75t_L
 set clock_cluster_size     12
 set clock_cluster_diameter 30
 set clock_min_layer        M4
+
+# Leaf balancing after the tree: target percentile of the leaf arrivals,
+# tolerance and delay step in ps
+set clock_balance_percentile 1.0
+set clock_balance_tolerance  10
+set clock_balance_step_ps    26
+set clock_balance_rounds     4
+set clock_balance_buffer     BUFx4_ASAP7_75t_L
 
 set cts_setup_margin       10
 set cts_hold_margin        5

@@ -91,6 +91,10 @@ proc arrival_report {} {
     return $lines
 }
 
+source $::env(FLOW_DIR)/top/clock_balance.tcl
+detailed_placement
+estimate_parasitics -placement
+
 puts [join [arrival_report] \n]
 report_checks -path_delay max -format end -group_path_count 5 -digits 1 > $out_dir/cts_before_repair.rpt
 report_checks -path_delay min -format end -group_path_count 5 -digits 1 >> $out_dir/cts_before_repair.rpt
@@ -101,11 +105,13 @@ report_checks -path_delay min -format end -group_path_count 5 -digits 1 >> $out_
 
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 
-# Hold is repaired with scan enable free, so that the shift paths get
-# repair too
-unset_case_analysis [get_ports scan_en]
+# Hold is repaired in each mode in turn. With scan_en merely left free,
+# its 500 ps input delay fails setup at every SE pin by up to 2 ns, and
+# hold repair then refuses every path behind it.
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 40
-set_case_analysis 0 [get_ports scan_en]
+read_sdc $::env(TOP_SDC_SHIFT)
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 40
+read_sdc $::env(TOP_SDC_FUNC)
 repair_timing -setup -setup_margin 0
 
 detailed_placement

@@ -201,7 +201,21 @@ set top_scan_out {}
 for {set chain 0} {$chain < $top_scan_chains} {incr chain} {
     lappend top_scan_out "scan_out\[[expr {$top_scan_first + $chain}]\]"
 }
-set spine_pins [concat [bus_bits scan_in] $top_scan_out [list rst_n scan_en]]
+# The chains of the eastern engines enter from the east edge: from the
+# west, engine 7's scan inputs missed the functional input budget by
+# 100 ps after the tree
+set east_scan_in {}
+set west_scan_in {}
+foreach name [bus_bits scan_in] {
+    regexp {\[(\d+)\]} $name -> bit
+    set engine [expr {$bit / 4}]
+    if {$engine < 8 && "u_engine_$engine" in $east_scan_engines} {
+        lappend east_scan_in $name
+    } else {
+        lappend west_scan_in $name
+    }
+}
+set spine_pins [concat $west_scan_in $top_scan_out [list rst_n scan_en]]
 set half [expr {[llength $spine_pins] / 2}]
 set spine_pins [concat [lrange $spine_pins 0 [expr {$half - 1}]] clk [lrange $spine_pins $half end]]
 place_edge_pins west $spine_pins $spine_low $spine_high
@@ -226,10 +240,14 @@ foreach name [concat $north_engines $south_engines] {
     }
 }
 
-# East edge: LLR port centred on the spine
+# East edge: scan inputs of the eastern engines in the spine band, the
+# LLR port on both sides of it
+place_edge_pins east $east_scan_in $spine_low $spine_high
 set east_pins [concat llr_valid [bus_bits llr_data]]
+set east_half [expr {[llength $east_pins] / 2}]
 set east_span [expr {0.45 * $die_height}]
-place_edge_pins east $east_pins [expr {$spine_mid - $east_span}] [expr {$spine_mid + $east_span}]
+place_edge_pins east [lrange $east_pins 0 [expr {$east_half - 1}]] [expr {$spine_mid - $east_span}] $spine_low
+place_edge_pins east [lrange $east_pins $east_half end] $spine_high [expr {$spine_mid + $east_span}]
 
 # Every port must have been placed
 foreach bterm [$block getBTerms] {

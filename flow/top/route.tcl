@@ -52,9 +52,10 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $route_hold_margin
-set_case_analysis 0 [get_ports scan_en]
+read_sdc $::env(TOP_SDC_SHIFT)
+repair_timing -hold -hold_margin $route_hold_margin
+read_sdc $::env(TOP_SDC_FUNC)
 
 global_route -start_incremental
 detailed_placement
