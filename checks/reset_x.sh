@@ -9,48 +9,99 @@ set -uo pipefail
 repo=$(cd "$(dirname "$0")/.." && pwd)
 cd "$repo"
 
+level=${1:-rtl}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 PYTHON_EXE=${PYTHON_EXE:-/opt/eda/bin/python3}
 RESET_X_RTL=${RESET_X_RTL:-.}
-RESET_X_NETLIST=${RESET_X_NETLIST:-}
-RESET_X_MODELS=${RESET_X_MODELS:-}
+RESET_X_ENGINE=${RESET_X_ENGINE:-}
+RESET_X_TOP=${RESET_X_TOP:-}
 RESET_X_RUNS=${RESET_X_RUNS:-traffic config}
-RESET_X_DIR=${RESET_X_DIR:-build/checks/reset_x}
-RESET_X_TIMEOUT=${RESET_X_TIMEOUT:-1800}
+RESET_X_TIMEOUT=${RESET_X_TIMEOUT:-3600}
 
 fail() {
     echo "reset_x: FAIL, $*"
     exit 1
 }
 
+case "$level" in
+    rtl|engine|top) ;;
+    *)
+        echo "usage: checks/reset_x.sh [rtl|engine|top]"
+        fail "unknown level $level"
+        ;;
+esac
+if [ "$level" = rtl ]; then
+    RESET_X_DIR=${RESET_X_DIR:-build/checks/reset_x}
+else
+    RESET_X_DIR=${RESET_X_DIR:-build/checks/reset_x_$level}
+fi
+
 for tool in iverilog vvp yosys; do
     command -v $tool >/dev/null || fail "$tool not found"
 done
 mkdir -p "$RESET_X_DIR" || fail "cannot create $RESET_X_DIR"
 
-# Paths of a list file, comments and blank lines left out
-list_files() {
+# Paths of a list file in $listed, comments and blank lines left out
+read_list() {
     local root=$1
     local list=$2
     [ -f "$root/$list" ] || fail "list file $root/$list not found"
-    sed -e 's@//.*@@' -e 's@#.*@@' "$root/$list" | awk -v root="$root" 'NF {print root "/" $1}'
+    listed=$(sed -e 's@//.*@@' -e 's@#.*@@' "$root/$list" | awk -v root="$root" 'NF {print root "/" $1}')
+    for file in $listed; do
+        [ -f "$file" ] || fail "RTL file $file not found"
+    done
+}
+
+# The final netlist of a block, or the placed database before it exists
+default_netlist() {
+    local block=$1
+    if [ -f "build/$block/6_final.v" ]; then
+        echo "build/$block/6_final.v"
+    else
+        echo "build/$block/3_place.odb"
+    fi
+}
+
+# Netlist of a database or Verilog file in $netlist. A database is
+# copied first, because a flow run may rewrite it.
+read_netlist() {
+    local name=$1
+    local input=$2
+    [ -f "$input" ] || fail "$input not found"
+    netlist=$input
+    if [[ "$input" == *.odb ]]; then
+        command -v openroad >/dev/null || fail "openroad not found"
+        cp "$input" "$RESET_X_DIR/$name.odb" || fail "cannot copy $input"
+        netlist=$RESET_X_DIR/$name.v
+        printf '%s\n' "read_db $RESET_X_DIR/$name.odb" "write_verilog $netlist" > "$RESET_X_DIR/write_$name.tcl"
+        openroad -no_init -exit -threads 1 "$RESET_X_DIR/write_$name.tcl" > "$RESET_X_DIR/write_$name.log" 2>&1 \
+            || fail "write_verilog of $input failed, see $RESET_X_DIR/write_$name.log"
+    fi
+    [ -s "$netlist" ] || fail "netlist $netlist is empty"
+    echo "reset_x: $name netlist $netlist from $input"
 }
 
 # ----------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------
 
-if [ -z "$RESET_X_NETLIST" ]; then
-    mode=rtl
+if [ "$level" = top ]; then
+    read_netlist top "${RESET_X_TOP:-$(default_netlist lsd_top)}"
+    top_sources=$netlist
+else
+    read_list "$RESET_X_RTL" rtl/top.f
+    top_sources=$listed
+fi
 
+if [ "$level" != rtl ]; then
+    read_netlist engine "${RESET_X_ENGINE:-$(default_netlist lsd_engine)}"
+    engine_sources=$netlist
+else
     # Icarus 13 cannot compile the engine's whole-array assignments, so the
-    # engine is elaborated by Yosys (read_slang and proc, no mapping) and
-    # the top is read as written. The clock gate and SRAM stay instances.
-    engine_files=$(list_files "$RESET_X_RTL" rtl/engine.f) || exit 1
-    top_files=$(list_files "$RESET_X_RTL" rtl/top.f) || exit 1
-    for file in $engine_files $top_files; do
-        [ -f "$file" ] || fail "RTL file $file not found"
-    done
+    # engine is elaborated by Yosys (read_slang and proc, no mapping). The
+    # clock gate and SRAM stay instances.
+    read_list "$RESET_X_RTL" rtl/engine.f
+    engine_files=$listed
     lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
     {
         echo "read_liberty -lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib"
@@ -63,25 +114,20 @@ if [ -z "$RESET_X_NETLIST" ]; then
     } > "$RESET_X_DIR/elaborate.ys"
     TMPDIR=/tmp yosys -q -l "$RESET_X_DIR/elaborate.log" -s "$RESET_X_DIR/elaborate.ys" > /dev/null 2>&1 \
         || fail "Yosys elaboration of the engine failed, see $RESET_X_DIR/elaborate.log"
-
-    sources="$(echo $top_files | tr '\n' ' ') $RESET_X_DIR/lsd_engine_elab.v"
-    models=${RESET_X_MODELS:-"tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_L.sv"}
-else
-    mode=netlist
-
-    # Netlists of lsd_top and lsd_engine with the kit's cell models
-    sources=$RESET_X_NETLIST
-    if [ -z "$RESET_X_MODELS" ]; then
-        cells=build/checks/models/asap7_cells.v
-        mkdir -p "$(dirname "$cells")"
-        "$PYTHON_EXE" checks/kit_models.py --kit "$FLOW_HOME/platforms/asap7/verilog/stdcell" \
-            --out "$cells" > "$RESET_X_DIR/models.log" 2>&1 || fail "cell models not written"
-        models="$cells tb/models/fakeram7_64x256.sv"
-    else
-        models=$RESET_X_MODELS
-    fi
+    engine_sources=$RESET_X_DIR/lsd_engine_elab.v
 fi
 
+# Any netlist brings the kit's cell models, which include the clock gate
+if [ "$level" = rtl ]; then
+    models="tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_L.sv"
+else
+    cells=$RESET_X_DIR/asap7_cells.v
+    "$PYTHON_EXE" checks/kit_models.py --kit "$FLOW_HOME/platforms/asap7/verilog/stdcell" \
+        --out "$cells" > "$RESET_X_DIR/models.log" 2>&1 || fail "cell models not written, see $RESET_X_DIR/models.log"
+    models="$cells tb/models/fakeram7_64x256.sv"
+fi
+
+sources="$(echo $top_sources) $engine_sources"
 for file in $sources $models; do
     [ -f "$file" ] || fail "$file not found"
 done
@@ -106,5 +152,5 @@ for run in $RESET_X_RUNS; do
     fi
 done
 
-[ $failed -eq 0 ] || fail "$failed of $(echo $RESET_X_RUNS | wc -w) runs on the $mode failed"
-echo "reset_x: PASS, runs $RESET_X_RUNS on the $mode"
+[ $failed -eq 0 ] || fail "$failed of $(echo $RESET_X_RUNS | wc -w) runs at level $level failed"
+echo "reset_x: PASS, runs $RESET_X_RUNS at level $level"

@@ -74,28 +74,68 @@ The run ``traffic`` idles for 40 cycles and then sends one channel word and
 one vector at the default latency of 320 cycles. The run ``config`` adds a
 configuration packet (budget 8, latency 170), a vector at the new latency, a
 second vector that a 2-cycle reset discards in mid-traffic, and a vector
-after that reset, which must return after the default 320 cycles. Both runs
-take about 85 s together.
+after that reset, which must return after the default 320 cycles.
+
+``checks/reset_x.sh LEVEL`` judges one of the three levels of the next
+table. ``make check-reset-x`` runs the level ``rtl``. A netlist can be given
+as a Verilog file or as a database, which is copied and written out with
+``write_verilog``.
+
+=======  =======  ========  ====================================================
+level    top      engine    inputs
+=======  =======  ========  ====================================================
+rtl      RTL      RTL       the tree named by ``RESET_X_RTL`` (default ``.``)
+engine   RTL      netlist   ``RESET_X_ENGINE``, by default
+                            ``build/lsd_engine/6_final.v`` or, before it
+                            exists, ``build/lsd_engine/3_place.odb``
+top      netlist  netlist   ``RESET_X_TOP``, by default ``build/lsd_top``
+                            in the same way, and the engine as above
+=======  =======  ========  ====================================================
+
+The level ``engine`` places the engine netlist in the RTL of the top, so a
+failure there lies in the engine alone.
 
 Icarus 13 cannot compile the whole-array assignment in ``lsd_cand_list``,
-so the engine is elaborated by Yosys first (``read_slang``, ``proc``, no
-mapping) and written as Verilog. The top is read as written. The clock gate
-and the SRAM are simulated with ``tb/models``. In this form a conditional
-with an X select gives X, where a procedural ``if`` of the RTL would take
-the ``else`` branch, so the engine is judged no more optimistically than in
-its RTL.
+so at the level ``rtl`` the engine is elaborated by Yosys first
+(``read_slang``, ``proc``, no mapping) and written as Verilog. The top is
+read as written. The clock gate and the SRAM are simulated with
+``tb/models``. In this form a conditional with an X select gives X, where a
+procedural ``if`` of the RTL would take the ``else`` branch, so the engine
+is judged no more optimistically than in its RTL.
 
-The same testbench runs on netlists when ``RESET_X_NETLIST`` names them
-(``lsd_top`` and ``lsd_engine``). The kit has Verilog models only for its RVT
-cells, so ``checks/kit_models.py`` writes a run-time copy under
-``build/checks/models`` with each model repeated under the LVT and SLVT
-names. The specify blocks are left out, because Icarus rejects some of their
-paths, and their delayed inputs are tied to the inputs.
+The kit has Verilog models only for its RVT cells, so ``checks/kit_models.py``
+writes a run-time copy under ``build`` with each model repeated under the
+LVT and SLVT names. The SRAM keeps its model from ``tb/models``. The specify
+blocks are left out, because Icarus rejects some of their paths, and their
+delayed inputs are tied to the inputs. Every cell then switches in zero
+time, and a flop behind a clock gate or a clock buffer sees its clock edge
+a few simulation events after a flop on the bare clock. The output of every
+flip-flop model is therefore delayed by 10 ps, so that no flop can take a
+value loaded in the same clock edge. Clock gates and latches keep zero
+delay, because a delay there would move the gated clock edge.
 
 Results
 -------
 
-The check passed on the RTL of the working tree with these lines::
+Two engine databases were judged. The first is a copy of
+``build/lsd_engine/3_place.odb`` taken before the flow placed the engine
+again, and the second is the new placement. The top database is
+``build/lsd_top/3_place.odb``, judged with the first engine copy. The last
+row judges a top synthesized again with one merged logic library
+(section 2.3), not placed, with the same engine copy. The results and run
+times are given in the next table.
+
+==========================  ======  ======  ==========
+input                       level   result  run time
+==========================  ======  ======  ==========
+working tree                rtl     pass    1 min 20 s
+placed engine, first copy   engine  pass    9 min 1 s
+placed engine, new          engine  pass    10 min 36 s
+placed top                  top     fail    3 min 11 s
+top synthesized again       top     pass    9 min 46 s
+==========================  ======  ======  ==========
+
+Every passing run printed the lines below::
 
    cycle 370: LLR word of the vector accepted in cycle 50, latency 320, tag beef
    RESET_X PASS run traffic, 390 cycles checked, 1 LLR words
@@ -104,17 +144,74 @@ The check passed on the RTL of the working tree with these lines::
    cycle 977: LLR word of the vector accepted in cycle 657, latency 320, tag f00d
    RESET_X PASS run config, 996 cycles checked, 3 LLR words
 
-It failed on two scratch copies of the RTL, in each of which one
-configuration clock gate loses its reset enable (the Vasteras-LSD Design
-Review, finding R4). Both outputs stay clean while idle, and the fault shows
-with the first vector.
+The check failed on the faulty inputs of the next table. In the two copies
+of the RTL, one configuration clock gate loses its reset enable (the
+Vasteras-LSD Design Review, finding R4). In the copy of the first engine
+netlist, the first reset stage of the engine is loaded with 1 instead of
+``rst_n``, so the engine never resets. The outputs stay clean while idle in
+all three, and the fault shows with the first vector.
 
-=========================================  ============================================================
-faulty copy                                first error
-=========================================  ============================================================
-``lsd_ingress``: ``config_accept`` only    ``cycle 370: llr_valid 0, word due 1`` (latency register at X)
-``lsd_sequencer``: ``config_write`` only   ``cycle 370: llr_data holds X or Z while valid``
-=========================================  ============================================================
+=============================================  ======  ============================================================
+faulty input                                   level   first error
+=============================================  ======  ============================================================
+``lsd_ingress``: ``config_accept`` only        rtl     ``cycle 370: llr_valid 0, word due 1`` (latency register at X)
+``lsd_sequencer``: ``config_write`` only       rtl     ``cycle 370: llr_data holds X or Z while valid``
+engine copy, ``reset_stage[0]`` loads 1        engine  ``cycle 370: llr_data holds X or Z while valid``
+=============================================  ======  ============================================================
+
+Placed top netlist
+------------------
+
+The placed top fails from the first cycle of the reset, with ``vec_ready``
+high and ``chan_ready`` low in every cycle and ``llr_data`` all ones from
+cycle 15::
+
+   ERROR cycle 1: ready high within reset: chan_ready 0 vec_ready 1
+   ERROR cycle 11: vec_ready 1 in frame phase 1
+   ERROR cycle 15: llr_data not zero while not valid: ffffffffffffffffffffffffffffffffffffffffffffffffffff
+
+The fault is in the netlist. The top synthesis hands ABC the five kit
+libraries as separate Liberty files, and ABC finds no inverter or buffer in
+the library it builds from them::
+
+   ABC: Warnings: genlib library reader cannot detect the invertor gate.
+   ABC: Some parts of the supergate-based technology mapper may not work correctly.
+
+The mapped logic then loses its inversions. ``build/lsd_top/1_synth.v``
+holds no inverter at all, and a small test function (``a & b & ~c & d``)
+mapped in the same way comes out as ``(a & b) | (c & d)``. The path to
+``vec_ready`` in cycle 2 is given in the next table. Each ``DFFHQN`` or
+``SDFH`` register drives the inverse of its ``D`` input of the previous
+cycle on ``QN``.
+
+==================  ====================================================  =====
+net                 driver                                                value
+==================  ====================================================  =====
+``stage_n[1]``      ``QN`` of the register loaded from ``rst_n``          1
+``engine_rst_n``    ``QN`` of the register loaded from ``stage_n[1]``     0
+``stage_n[3]``      ``QN`` of the register loaded from ``engine_rst_n``   1
+``_4167_``          ``OR3`` of the three nets above                       1
+``_4186_``          ``OR3`` of ``_3863_``, ``rst_n`` and ``_4167_``       1
+``_0000_``          ``AOI21`` with ``_4186_`` on ``B``, ``D`` of          0
+                    ``vec_ready$_DFF_P_``
+``vec_ready``       ``QN`` of ``vec_ready$_DFF_P_``                       1
+==================  ====================================================  =====
+
+In the RTL the register loads ``rst_n & stage_n[1] & stage_n[2] &
+stage_n[3]`` and further terms, which is 0 in reset. The netlist takes the
+three stages in mixed polarity (``_4167_`` is 1 whenever stage 1 or stage 3
+is low or stage 2 is high), so no reading of the ``QN`` polarities makes it
+equal to the RTL. The same errors appear with and without the flop delay of
+section 2.1, and in the placed netlists every clock pin is on ``clk`` or on
+a clock gate output, so the failure is not a simulation race.
+
+The engine synthesis merges the logic libraries into one file before ABC
+and is not affected. Its netlist holds 6,949 ``INVx1`` cells and passes at
+the level ``engine``. A copy of the top synthesis script with the engine's
+merge and a single merged library in the ABC call maps 2,711 inverters and
+passes at the level ``top`` (table above). The top synthesis needs the same
+merge, and the top must be built again before the check can pass at the
+level ``top``.
 
 Scan shift
 ==========
@@ -334,14 +431,11 @@ The items below were not met or not checked.
    check has been run only on the scratch ``gcd`` design.
 #. The clock check has been run only on the engine database of a
    development run, and its top part not at all.
-#. The four-state reset check passes on the RTL only. Its netlist form was
-   run once on the placed netlists of both levels (``build/lsd_top`` and
-   ``build/lsd_engine``, 3_place) and failed from cycle 1 with ``vec_ready``
-   high during reset and ``llr_data`` all ones from cycle 15. The cause was
-   not found. The placed netlists have no clock tree, so a zero-delay
-   simulation can race where buffers or clock gates delay the clock by a
-   delta cycle, and this must be ruled out before the result is taken as a
-   design fault.
+#. The four-state reset check fails on the placed top, whose synthesis maps
+   without inverters (section 2.3). The top synthesized again was judged
+   before placement and scan stitching. No final netlist of either level
+   existed, so none has been judged. ``make checks-fail`` covers the faulty
+   RTL copies only, and the faulty engine netlist was run on its own.
 #. The scan check does not check the order of the flops within a chain
    against the stitching, so two links exchanged inside one chain at equal
    positions would pass.

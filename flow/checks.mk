@@ -13,7 +13,7 @@ CTS_CHECK_ODB    ?= $(BUILD_DIR)/lsd_engine/4_cts.odb
 ROUTED_CHECK_ODB ?= $(BUILD_DIR)/lsd_engine/6_final.odb
 ROUTE_LEVEL      ?= engine
 
-.PHONY: checks check-reset-x check-scan-engine check-scan-top check-vt-engine check-vt-top \
+.PHONY: checks check-reset-x check-reset-x-engine check-reset-x-top check-scan-engine check-scan-top check-vt-engine check-vt-top \
         check-utilization check-routing-layers check-bank-latency check-port-clock checks-fail
 
 checks: check-reset-x check-scan-engine check-scan-top check-vt-engine check-vt-top \
@@ -25,6 +25,13 @@ checks: check-reset-x check-scan-engine check-scan-top check-vt-engine check-vt-
 
 check-reset-x:
 	FLOW_HOME=$(FLOW_HOME) checks/reset_x.sh
+
+# Netlists of each level, the final ones where they exist
+check-reset-x-engine:
+	FLOW_HOME=$(FLOW_HOME) RESET_X_ENGINE=$(RESET_X_ENGINE) checks/reset_x.sh engine
+
+check-reset-x-top:
+	FLOW_HOME=$(FLOW_HOME) RESET_X_ENGINE=$(RESET_X_ENGINE) RESET_X_TOP=$(RESET_X_TOP) checks/reset_x.sh top
 
 check-scan-engine:
 	FLOW_HOME=$(FLOW_HOME) SCAN_ODB=$(ENGINE_CHECK_ODB) checks/scan_shift.sh engine

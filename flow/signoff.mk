@@ -30,6 +30,8 @@ signoff-checks: top-back
 	    ENGINE_CHECK_ODB=$(BUILD_DIR)/lsd_engine/6_final.odb \
 	    TOP_CHECK_ODB=$(BUILD_DIR)/lsd_top/6_final.odb \
 	    CTS_CHECK_ODB=$(BUILD_DIR)/lsd_engine/6_final.odb
+	$(MAKE) --no-print-directory check-reset-x-engine check-reset-x-top \
+	    RESET_X_ENGINE=$(BUILD_DIR)/lsd_engine/6_final.v RESET_X_TOP=$(BUILD_DIR)/lsd_top/6_final.v
 	$(MAKE) --no-print-directory check-routing-layers ROUTE_LEVEL=top \
 	    ROUTED_CHECK_ODB=$(BUILD_DIR)/lsd_top/6_final.odb
 	$(MAKE) --no-print-directory flat-timing hier-clock
