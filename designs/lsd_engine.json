@@ -55,7 +55,8 @@
       "+test=race",
       "+test=feedback",
       "+test=overflow",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=latency"
     ]
   },
   "spec": "doc/specification.rst",

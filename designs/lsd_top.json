@@ -54,7 +54,8 @@
       "+test=race",
       "+test=feedback",
       "+test=overflow",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=latency"
     ]
   },
   "spec": "doc/specification.rst",

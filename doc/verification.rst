@@ -175,10 +175,12 @@ subject.
      - scaling with priors
      -
    * - ``+test=overflow``
-     - Two directed problems per level 8 to 2 whose result depends on that
-       level's store limit (section 5), then 10 problems at the value limits
-       (all-zero channel and received values for ties, full-scale values
-       that reach the error and metric clamps, priors of -16 and +15).
+     - The 12 directed problems of section 5, whose results depend on the
+       store limit of their level, each on every engine and in every search
+       slot among fillers at 30 and 40 dB (480 vectors), then 10 problems at
+       the value limits (all-zero channel and received values for ties,
+       full-scale values that reach the error and metric clamps, priors of
+       -16 and +15).
      - node-store limits
      -
    * - ``+test=backpressure``
@@ -187,11 +189,18 @@ subject.
        words presented together, and random data while valid is low.
      - west-port backpressure
      - valid held while ready is low on both ports
+   * - ``+test=latency``
+     - One vector at each latency from 170 to 320 in ascending order, each
+       after a packet that also sets a random budget and scaling, so that
+       every packet waits for the word before it.
+     - fixed latency for every engine
+     - a word at every legal latency, hold with vectors in flight
 
 The goals in the last column are carried in the end operation of the stream,
 and a run that misses one fails. The race goal counts a channel transfer for
 the index of the last vector in cycle *a* + 1 (slot 1) or *a* + 2 (slot 2),
-per engine *n* mod 8.
+per engine *n* mod 8. The latency goal counts a checked word at every
+latency from 170 to 320.
 
 Directed store problems
 =======================
@@ -223,6 +232,16 @@ every deeper store before it takes the later root children, and 32
 expansions rarely allow that. A fault that keeps 4 to 6 root children can
 therefore pass this run.
 
+A fault can sit in one engine or in one search slot alone, so every problem
+is run on every engine and in every slot. At full rate engine *n* mod 8
+takes vector *n* and starts its searches in the four slots in turn. Each
+engine runs a cycle of the 12 problems and 3 fillers four times, starting
+at its own offset. The cycle length of 15 is odd, so the four passes of a
+problem through its engine fall in four different slots. The generator
+checks this arithmetic, and a simulation of a copy of the RTL with a print
+at every search start showed each problem in all four slots of all eight
+engines.
+
 Design review coverage
 ======================
 
@@ -237,13 +256,15 @@ channel rewrite race (R1)              ``race``, and the rule for a word
 scaling with priors (R2)               ``feedback`` at 12/16 and 5/16,
                                        priors also in ``workload``,
                                        ``config``, ``clamp``, ``reset``
-node-store limits (R3)                 ``overflow``, bit-exact (section 5)
+node-store limits (R3)                 ``overflow``, bit-exact on every
+                                       engine and slot (section 5)
 reset behind clock gates (R4)          ``reset``, defaults after a
                                        non-default configuration
 out-of-range configuration (R5)        ``clamp``
 fixed access latency (R6)              every run checks *a* + *L* exactly on
-                                       all 8 engines, the 7-cycle access
-                                       itself is internal to ``lsd_top``
+                                       all 8 engines, ``latency`` at every
+                                       legal *L*, the 7-cycle access itself
+                                       is internal to ``lsd_top``
 engine area (R7)                       not a bench item
 =====================================  ======================================
 
@@ -269,64 +290,142 @@ The bench takes the following readings where the Interface leaves room:
 Results
 =======
 
-The runs were made with ``tests/run_bench.sh`` on the RTL of ``rtl/`` as it
-stood at the time, built from ``rtl/engine.f`` and ``rtl/top.f`` by Verilator
-5.046 at a clock period of 1.25 ns. The results are given in the next table.
-The times are wall-clock times of the simulation alone.
+The runs were made with ``tests/run_bench.sh`` on the RTL of commit b8ab85e,
+built from ``rtl/engine.f`` and ``rtl/top.f`` by Verilator 5.046 at a clock
+period of 1.25 ns. The results are given in the next table. The times are
+wall-clock times of the simulation alone, on a shared machine.
 
 =================  ======  ======  ========  ==================================
 run                result  cycles  time (s)  figures
 =================  ======  ======  ========  ==================================
-workload           PASS    2,756   0.35      cycles_per_vector 4.00, latency
+workload           PASS    2,756   0.27      cycles_per_vector 4.00, latency
                                              320 to 320 cycles
-reset              PASS    2,167   0.17
-config             PASS    2,132   0.19
-clamp              PASS    1,920   0.15
+reset              PASS    2,167   0.23
+config             PASS    2,132   0.23
+clamp              PASS    1,920   0.21
 race               PASS    468     0.06
-feedback           PASS    948     0.11
-overflow           PASS    452     0.06
-backpressure       PASS    1,027   0.11
-all                PASS    11,870  1.20
+feedback           PASS    948     0.10
+overflow           PASS    2,316   0.25
+backpressure       PASS    995     0.11
+latency            PASS    38,012  3.64
+all                PASS    51,714  5.11
 =================  ======  ======  ========  ==================================
 
 The same runs also passed with every register and memory of the RTL started
 at random values (Verilator ``--x-initial unique``, seeds 1 to 5) and at all
-ones, built without assertions. With assertions built in, the assertions
-``load_overrun`` of ``lsd_loader`` and ``list_overrun`` of ``lsd_llr_unit``
-fail at 1 ns, inside the first reset, from some random starts and from all
-ones, because the engine's reset stages themselves start at random values.
+ones, built with assertions, on the RTL of commit 47d8feb. That commit
+changes only assertion code, so that ``load_overrun`` of ``lsd_loader`` and
+``list_overrun`` of ``lsd_llr_unit`` are judged only after the first reset,
+because the engine's reset stages themselves start at random values.
 
 Sign-off tool
 -------------
 
-The sign-off tool's own checks of the bench were run with
-``signoff run --only``, with the results given in the next table. The
-figures name the commit whose RTL and cases were judged.
+The sign-off tool's own checks were run on the RTL of commit b8ab85e with the
+runs and cases of this revision, by the commands below, at both levels. The
+results are given in the next table.
 
-====================  ==========  =============================================
-check                 commit      result
-====================  ==========  =============================================
-bench, both levels    de43d2f     PASS, 8 runs, cycles_per_vector 4.0, latency
-                                  320 for every vector
-coverage, top         f1dc59c     PASS, 100% of lines and branches
-mutants, top          f1dc59c     PASS, 29 of 30 (96.7%), control 17 of 20
-mutants, engine       de43d2f     PASS, 26 of 30 (86.7%), control 17 of 20
-====================  ==========  =============================================
+::
 
-The engine's surviving mutants are listed below. Each is a weakness of the
-bench that a better test should catch.
+    signoff run signoff/lsd_top.toml --only lock,design,bench,mutants,coverage
+    signoff run signoff/lsd_engine.toml --only lock,design,bench,mutants,coverage
 
-- A metric bit (bit 8) held at 0 in the rank-select OR of the leaf metrics
-  (``lsd_expand``). By reasoning it changes nothing: ranks are unique, so the
-  accumulated value is zero whenever the OR is taken. The tool's proof did not
-  finish, and the overflow run now also carries vectors at 30 and 40 dB, whose
-  list distances set bit 8 in about 45% of entries.
-- The replace condition of the valid bits of one node store (slot 2,
-  level 5) inverted (``lsd_node_store``), although the directed level-5
-  problems now run in every slot.
-- Two clock-gate enables held on (``lsd_path_store`` level 7 of slot 1,
-  ``lsd_expand`` stage 2), whose extra loads the bench does not see; the
-  tool's proof of equivalence did not finish.
+====================  =========================================================
+check                 result
+====================  =========================================================
+bench, both levels    PASS, 9 runs, cycles_per_vector 4.0, latency 320 for
+                      every vector
+coverage, top         PASS, 100% of lines (758) and of branches (199)
+coverage, engine      PASS, 100% of lines (624) and of branches (151)
+mutants, top          PASS, 30 of 30, control 19 of 20 and 1 proved equivalent
+mutants, engine       PASS, 26 of 30, control 17 of 20 and 1 set aside
+====================  =========================================================
+
+The mutant counts before and after the changes of this revision to the
+overflow run and the new latency run are given in the next table. The RTL is
+the same in both, and the tool draws the same mutants.
+
+===================  ===============  ===============
+mutants              before           after
+===================  ===============  ===============
+top, all             29 of 30         30 of 30
+top, control         17 of 20         19 of 20
+engine, all          26 of 30         26 of 30
+engine, control      17 of 20         17 of 20
+===================  ===============  ===============
+
+The latency run catches the top's mutant that moves the release of latency
+294 (one comparator of the release line in ``lsd_scheduler``), because no
+earlier run used 294 or 278. The overflow run now catches the two mutants
+that clear the valid bits of the level-7 store of slot 1 in ``u_engine_0``
+alone, because before this revision no level-7 problem ran on that engine.
+
+Surviving mutants
+-----------------
+
+Each surviving mutant was traced in the netlist that the tool mutates. None
+changes an output, for the reasons given in the next table, so no test can
+catch it. The tool's own proof did not finish within its time limit on any
+of them.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 32 68
+
+   * - mutant
+     - reason that no output changes
+   * - Engine, bit 8 of the accumulated value held at 0 in the rank-select OR
+       of ``lsd_expand`` (``sorted_metric``).
+     - The order of the children is strict and total, so the ranks are a
+       permutation of 0 to 7. Exactly one child has rank *p*, and the value
+       accumulated before it is zero.
+   * - Engine, ``replace`` inverted in the condition of the valid-bit load of
+       the store of slot 2, level 5 (``lsd_node_store``).
+     - In the netlist this condition is the priority term that keeps the
+       empty step from overriding a replace. The load itself keeps its own
+       condition. Inverted, the term blocks every empty step of that store,
+       and adds none because replace and empty never meet. Only the emptying
+       is lost. Emptying is redundant, because the store of a level is
+       compared only while a node at or below that level is expanded, and
+       the search reaches such a node only by a descent through the level
+       above, which replaces the store first (Specification, section 3.3).
+   * - Engine control, ``slot[s] && write`` held at 0 in the empty term of
+       slot 1, level 6. Top control, ``below_write[5]`` held at 0 in
+       ``u_engine_3``.
+     - Both only remove empty steps, as above.
+   * - Engine, ``write`` held at 1 in the clock-gate enable of path level 7
+       of slot 1 (``lsd_path_store``). Engine control, the level select held
+       at 1 in the enable of path level 2 of slot 2.
+     - At level 7 the extra loads come only in cycles without an expansion
+       in progress or in the cycle in which a new search starts in the slot,
+       and a search writes every path level when it first chooses a node at
+       that level, before any read. At level 2 the index is loaded at every
+       path write of the slot, but a slot writes its path once per
+       expansion, at stage 5, so no extra load falls between the write of
+       the level-2 index and its read at stage 4 of the next expansion.
+   * - Engine, ``stage2_work`` held at 1 (``lsd_expand``). Engine control,
+       ``stage1_work`` held at 1, which drives only ``stage2_work``.
+     - A slot keeps expanding after its last expansion. Its list is read
+       in its next stage-5 cycle, and the first extra merge takes effect at
+       the end of that cycle. A search that has finished has no node left,
+       so its extra expansions change nothing. A new search clears the list
+       in its first expansion and replaces every store level and path level
+       in its first descent, which the infinite radius of its first
+       expansions guarantees, before any of them is used.
+
+Every survivor was also simulated. A copy of the RTL with the changes made
+by hand (every empty step removed, every path-level enable held on, and
+``stage1_work`` and ``stage2_work`` each held at 1) passed the nine runs and
+six random runs of 1,600 vectors each (budgets 8, 13, 20 and 32, 0 to
+40 dB). The tool's own builds of the survivors passed the same random runs.
+A valid-bit fault of the same store that loads the valid bits in every cycle
+without a replace was caught by six of the nine runs.
+
+The Specification names the registers behind clock gates but not the cycles
+in which they load, so a gate that opens more often still meets it. A
+checker that compares a gated clock with its enable would see the changed
+enable itself, and the bench reads only the ports of ``lsd_top``. No clock
+gate check was therefore added.
 
 Gate-level runs of the sign-off tool were not run.
 
@@ -349,3 +448,6 @@ latency 321 not clamped                         clamp           ``llr_valid``
 word due in cycle *e* + 1 discarded             reset           ``llr_valid``
 stream file missing                             overflow        file check
 ==============================================  ==============  ==============
+
+The latency goal was seen to fail on the RTL with a stream that leaves out
+latency 294.

@@ -5,7 +5,7 @@
 
 CI_DIR          := $(BUILD_DIR)/ci
 CI_STEPS        := $(CI_DIR)/steps
-CI_FUNCTION     ?= lock,design,bench,mutants
+CI_FUNCTION     ?= lock,design,bench,mutants,coverage
 CI_STEP_NAMES   := model engine-function top-function engine-place engine-views \
                    top-synth engine-early top-early engine-check
 
@@ -67,7 +67,7 @@ ci ci-quick:
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
 	exit $$status
 
-ci-quick: CI_FUNCTION := lock,design,bench
+ci-quick: CI_FUNCTION := lock,design,bench,coverage
 
 ci-steps: $(addprefix ci-,$(CI_STEP_NAMES))
 

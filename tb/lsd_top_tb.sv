@@ -18,6 +18,8 @@ module lsd_top_tb;
   localparam int DRAIN_LIMIT  = 400;
   localparam int DRAIN_MARGIN = 24;
   localparam int FIGURE_SKIP  = 16;
+  localparam int LATENCY_LOW  = 170;
+  localparam int LATENCY_HIGH = 320;
 
   // stream item: [287:280] operation, [279:256] argument, [255:0] data
   localparam logic [7:0] OP_END     = 8'h00;
@@ -41,6 +43,7 @@ module lsd_top_tb;
   localparam int GOAL_BACKPRESSURE  = 7;
   localparam int GOAL_BACK_TO_BACK  = 8;
   localparam int GOAL_WORD_IN_RESET = 9;
+  localparam int GOAL_LATENCIES     = 10;
 
   // ----------------------------------------------------------------------
   // Ports
@@ -155,6 +158,7 @@ module lsd_top_tb;
   int           word_first_cycle;
   int           word_last_cycle;
   int           word_count;
+  logic [LATENCY_HIGH:LATENCY_LOW] latency_seen;
 
   // ----------------------------------------------------------------------
   // Clock
@@ -265,6 +269,7 @@ module lsd_top_tb;
         if (n - head.accepted > latency_max) begin
           latency_max = n - head.accepted;
         end
+        latency_seen[n - head.accepted] = 1'b1;
         if (word_count == FIGURE_SKIP) begin
           word_first_cycle = n;
         end
@@ -423,7 +428,7 @@ module lsd_top_tb;
     entry.due      = n + int'(expected[219:208]);
     entry.tag_only = expected[220 + FLAG_TAG_ONLY];
     entry.word     = expected[207:0];
-    if (expected[219:208] < 170 || expected[219:208] > 320) begin
+    if (expected[219:208] < LATENCY_LOW || expected[219:208] > LATENCY_HIGH) begin
       stop_run($sformatf("expected entry %0d has latency %0d", vec_total, expected[219:208]));
     end
     if (entry.word[207:192] !== word[247:232]) begin
@@ -603,6 +608,7 @@ module lsd_top_tb;
     require(GOAL_BACKPRESSURE, held_chan_cycles > 0 && held_vec_cycles > 0, "valid held while ready is low");
     require(GOAL_BACK_TO_BACK, holds_back_to_back > 0, "packet accepted as a hold ends");
     require(GOAL_WORD_IN_RESET, words_in_reset > 0, "word leaving in the cycle after a reset starts");
+    require(GOAL_LATENCIES,     &latency_seen, "a word at every legal latency");
 
     if (goals[GOAL_FIGURES]) begin
       if (word_count <= FIGURE_SKIP + 1) begin
@@ -685,6 +691,7 @@ module lsd_top_tb;
     word_first_cycle     = 0;
     word_last_cycle      = 0;
     word_count           = 0;
+    latency_seen         = '0;
     flight.delete();
 
     // Files

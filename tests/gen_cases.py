@@ -39,6 +39,7 @@ GOAL_HOLD_RESET   = 6
 GOAL_BACKPRESSURE = 7
 GOAL_BACK_TO_BACK = 8
 GOAL_WORD_IN_RESET = 9
+GOAL_LATENCIES    = 10
 
 CASES = ROOT / "tests" / "cases"
 
@@ -525,6 +526,10 @@ def store_filled(channel_word, vector_word, level):
     return count
 
 
+ENGINES = 8
+SLOTS   = 4
+
+
 def run_overflow():
     run = Run("overflow", 707)
     run.reset(8)
@@ -544,28 +549,38 @@ def run_overflow():
                              f"store filled {filled} times")
             directed.append((values, rx, priors))
 
-    # At full rate an engine takes every eighth vector and starts its
-    # searches in the four slots in turn. Each round of the directed problems
-    # is padded with random vectors to 40 vectors, five per engine, so that
-    # every problem meets a different slot in each of the four rounds.
-    round_length = 40
-    if len(directed) > round_length:
-        raise RuntimeError("too many directed problems for one round")
+    # At full rate engine n mod 8 takes vector n and starts its searches in
+    # the four slots in turn. Every engine repeats a cycle of the directed
+    # problems and three fillers four times, each engine from its own point
+    # in the cycle. The cycle length is odd, so the four passes of a problem
+    # through its engine fall in four different slots.
+    cycle = directed + [None] * 3
+    turns = ENGINES * SLOTS * len(cycle)
+    for position in range(len(directed)):
+        for engine in range(ENGINES):
+            slots = {turn % SLOTS for turn in range(SLOTS * len(cycle))
+                     if (turn + engine) % len(cycle) == position}
+            if len(slots) != SLOTS:
+                raise RuntimeError("a directed problem misses a slot")
+
     problem_number = 0
-    for round_number in range(4):
-        for position in range(round_length):
-            index = 52 + problem_number % 12
-            problem_number += 1
-            if position < len(directed):
-                values, rx, priors = directed[position]
-                channel_word, vector_word = problem_words(values, rx, priors, index, run.tag())
-            else:
-                # High SNR, so that list distances reach the upper metric bits
-                filler = random_problem(7000 + problem_number, 40.0 if problem_number % 2 else 30.0,
-                                        4.0, index, run.tag())
-                channel_word, vector_word = filler.channel_word, filler.vector_word
-            run.channel(channel_word)
-            run.vector(vector_word)
+    for number in range(turns):
+        engine, turn = number % ENGINES, number // ENGINES
+        entry = cycle[(turn + engine) % len(cycle)]
+        index = 52 + problem_number % 12
+        problem_number += 1
+        if entry is not None:
+            values, rx, priors = entry
+            channel_word, vector_word = problem_words(values, rx, priors, index, run.tag())
+        else:
+            # High SNR, so that list distances reach the upper metric bits
+            filler = random_problem(7000 + problem_number, 40.0 if problem_number % 2 else 30.0,
+                                    4.0, index, run.tag())
+            channel_word, vector_word = filler.channel_word, filler.vector_word
+        run.channel(channel_word)
+        run.vector(vector_word)
+    run.notes.append(f"{len(directed)} directed problems in every slot of every engine, "
+                     f"{turns} vectors")
 
     # Problems at the value limits: error and metric clamps, extreme priors, ties
     for values, rx, priors in limit_problems(run.rng):
@@ -634,6 +649,25 @@ def run_backpressure():
             run.vector(random_problem(8500 + n, snr, 3.0, rng.choice(written), run.tag()).vector_word)
         else:
             run.vector(problem.vector_word)
+    return run
+
+
+# ----------------------------------------------------------------------
+# Run: every legal latency
+# ----------------------------------------------------------------------
+
+def run_latency():
+    run = Run("latency", 909, [GOAL_HOLD_FLIGHT, GOAL_LATENCIES])
+    run.reset(8)
+
+    # One vector at each latency, so the packet after it waits for its word
+    rng = run.rng
+    for latency in range(lsd.LATENCY_MIN, lsd.LATENCY_MAX + 1):
+        run.packet(rng.randint(8, 32), rng.randint(1, 16), latency)
+        problem = random_problem(9000 + latency, 18.0, 3.0 if latency % 2 else 0.0,
+                                 56 + latency % 8, run.tag())
+        run.channel(problem.channel_word)
+        run.vector(problem.vector_word)
     return run
 
 
@@ -721,6 +755,7 @@ RUNS = {
     "feedback":     run_feedback,
     "overflow":     run_overflow,
     "backpressure": run_backpressure,
+    "latency":      run_latency,
 }
 
 

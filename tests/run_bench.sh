@@ -12,6 +12,7 @@ cd "$(dirname "$0")/.."
 # ----------------------------------------------------------------------
 
 BUILD=${BUILD:-build/tb/bench}
+JOBS=${JOBS:-0}
 PERIOD_NS=1.25
 RUNS=(
   "+test=workload"
@@ -22,6 +23,7 @@ RUNS=(
   "+test=feedback"
   "+test=overflow"
   "+test=backpressure"
+  "+test=latency"
 )
 
 # DUT_SOURCES replaces the design files, for example with a stand-in.
@@ -32,7 +34,7 @@ read -r -a SOURCES <<< "${DUT_SOURCES:--f rtl/engine.f -f rtl/top.f tb/models/fa
 # ----------------------------------------------------------------------
 
 mkdir -p "$BUILD"
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 0 \
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j "$JOBS" \
       --top-module lsd_top_tb -Mdir "$BUILD" -o lsd_top_tb \
       "${SOURCES[@]}" tb/lsd_top_tb.sv > "$BUILD/build.log" 2>&1; then
   tail -n 30 "$BUILD/build.log"

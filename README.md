@@ -41,8 +41,8 @@ run and commit of each.
 | SLVT share | at most 32% per level | engine 0% (LVT flow); top not counted | R-05 |
 | layers | engine M1-M6, top M7, M8-M9 power | not routed yet | open |
 | static IR drop | 0.8% engine, 2.2% top | engine 0.24% (sign-off, workload, first routed engine); top not run | R-07 |
-| mutants | 85% of 30, 70% of 20 in control | engine 26/30 and 17/20, top 29/30 and 17/20 | `signoff run --only mutants`, f1dc59c |
-| coverage | 90% of lines and branches | top 100% and 100% | `signoff run --only coverage`, f1dc59c |
+| mutants | 85% of 30, 70% of 20 in control | engine 26/30 and 17/20, top 30/30 and 19/20 | `signoff run --only mutants`, b8ab85e |
+| coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 100% | `signoff run --only coverage`, b8ab85e |
 | sign-off | SIGNOFF PASS at both levels | engine: 19 checks pass incl. drc, lvs, ir; slack (FF hold -3.2 ps), electrical, rtl, record fail; top: lock, design, bench, mutants pass | R-07; `signoff run --only`, f1dc59c |
 
 Figures that rest on the SRAM's typical-only Liberty (every path through an
@@ -76,11 +76,22 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the model's unit tests, `signoff run --only lock,design,bench,mutants`
-at both levels, the engine flow through placement with its checks, the
-engine's views and the top's synthesis, `signoff run --early` at both levels
-and the engine's floorplan check. In a fresh clone it took 640 s and ended
-`9 passed, 0 failed`.
+It runs the model's unit tests,
+`signoff run --only lock,design,bench,mutants,coverage` at both levels, the
+engine flow through placement with its checks, the engine's views and the
+top's synthesis, `signoff run --early` at both levels and the engine's
+floorplan check. `make ci-quick` leaves out the mutants.
+
+Coverage must reach 90% of the RTL's lines and of its branches over all bench
+runs at each level. With
+`signoff run signoff/NAME.toml --only lock,design,bench,mutants,coverage` on
+commit b8ab85e, both levels reached 100% of lines and of branches (engine 624
+lines and 151 branches, top 758 and 199). The sign-off tool runs coverage
+beside the mutants, so it adds little to the function steps. Each was timed
+on its own on a shared machine, the engine in 284 s on 4 cores and the top in
+598 s on 6 cores. Before coverage was added, `make ci` took 640 s in a fresh
+clone and ended `9 passed, 0 failed`. The whole command has not been run
+again since.
 
 Other targets:
 
