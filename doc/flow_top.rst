@@ -179,9 +179,7 @@ The static IR-drop limit at the top is 2.2%.
 Flow
 ====
 
-The stages and their make targets are given in the next table. Each stage
-writes a stamp under ``build/lsd_top/stamps`` and runs again when its script,
-the settings or an earlier stage change.
+The stages and their make targets are given in the next table.
 
 ======================  ============================  =========================================
 target                  script                        result
@@ -193,9 +191,17 @@ target                  script                        result
 ``top-timing``          ``top/timing.tcl``            ``timing_func/``, ``timing_shift/`` at SS
 ``top-route-estimate``  ``top/route_estimate.tcl``    global route with congestion report
 ``top-image``           ``top/image.py``              ``place.png``
+``top-cts``             ``top/cts.tcl``               clock tree, leaf balancing, repair
+``top-route``           ``top/route.tcl``             global route, repair, fill, detailed route
+``top-final``           ``top/final.tcl``             ``6_final.odb``, DEF, netlist, SPEF
+``top-gds``             ``def2stream.py`` (kit)       ``6_final.gds`` with the engine's GDS
+``top-sources``         none                          bump points equal to the committed ones
 ``top-check``           ``check_top_floorplan.tcl``   floorplan targets, exit 1 on a violation
 ``top-check-fails``     ``top/bad_floorplan.tcl``     the check run on a faulty scratch copy
 ======================  ============================  =========================================
+
+Each stage keeps the sha256 sums of its inputs under ``build/lsd_top/stamps``
+and runs again only when they differ from those of its last successful run.
 
 The engine views are named by ``ENGINE_VIEWS`` (or ``ENGINE_LEF``,
 ``ENGINE_LIB_SLOW`` and ``ENGINE_LIB_FAST``), and default to the views that
@@ -209,6 +215,37 @@ strip, the six channels and the spine, each along its length, and is cut
 into four equal chains from ``scan_in[32+k]`` to ``scan_out[32+k]``. The tie
 that drives those outputs in the RTL is removed. The engine chains are
 connected in the RTL.
+
+Clock tree
+==========
+
+The clock tree is built by ``clock_tree_synthesis`` with BUFx12 buffers,
+sink clusters of 12 within 30 um and the clock wires estimated on M5. The
+engine views carry the engine's insertion delay as ``max_clock_tree_path``
+(283 ps at SS and 182 ps at FF on the routed engine), and the tree builder
+balances the engines' branch against the top's registers with it. It left the
+top's leaf buffers spread from 639 ps to 890 ps at SS, because the H-tree
+branch points fall over the engines and the leaves in the strips hang from
+long repeated wires, with the response register at the east edge latest.
+
+``top/clock_balance.tcl`` then pads every group of registers on one clock
+net, and every engine clock pin counted with the engine's insertion delay, to
+the latest group with BUFx4 delay buffers, in rounds of at most 26 ps a
+buffer. Where a buffer drives both registers and further buffers, its
+registers are split off behind the padding. On the development run (older
+engine views of the same outline) 1,545 buffers brought 95% of the groups
+within 22 ps, and the engines and the top's registers to the same mean
+arrival. Moving the late branches up the tree instead was tried and made
+them later, because the skipped repeaters had driven long wires.
+
+The port delays count from the mean arrival, so the SDC is read again once
+the tree is built. Setup is repaired in ``func`` mode. Hold is repaired in
+``func`` and then in ``shift`` mode, each with its own SDC. Left free of its
+case analysis instead, ``scan_en`` with its 500 ps input delay fails setup at
+every ``SE`` pin by up to 2 ns, and hold repair then refuses every path
+behind it. Most hold buffers go to the west inputs, whose capture registers
+see the clock after the tree while the external delay counts from the mean
+arrival with 5% early and late derates on about 830 ps of insertion.
 
 The floorplan check reads the placed database and fails on a gap above
 12 um, an aspect ratio outside 4:3 within 0.05, a wrong orientation or row, a

@@ -166,8 +166,10 @@ set cts_hold_margin        5
 set route_setup_margin     5
 set route_hold_margin      10
 
-# Share of each layer's tracks held back from the global router
-set route_adjustment       {M2 0.40 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Share of each layer's tracks held back from the global router. With 0.25
+# on M4 and M6 the spine overflowed and 30 extra iterations had not
+# converged after 35 minutes; with these values 26 did in 7 minutes.
+set route_adjustment       {M2 0.20 M3 0.10 M4 0.05 M5 0.10 M6 0.05 M7 0.10}
 
 set fill_cells             {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
                             DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
