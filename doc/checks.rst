@@ -26,17 +26,18 @@ table. ``make checks`` runs all of them, and ``make checks-fail`` runs each
 on a faulty scratch input under ``build/checks/faults`` and fails if any
 check passes there.
 
-=========================  ==========================  ========================================
-check                      script                      make target
-=========================  ==========================  ========================================
-four-state reset           ``checks/reset_x.sh``       ``check-reset-x``
-scan shift                 ``checks/scan_shift.sh``    ``check-scan-engine``, ``check-scan-top``
-SLVT share                 ``checks/vt_share.tcl``     ``check-vt-engine``, ``check-vt-top``
-engine utilization         ``checks/utilization.tcl``  ``check-utilization``
-routing layers             ``checks/routing_layers.tcl`` ``check-routing-layers``
-bank access latency        ``checks/bank_latency.sh``  ``check-bank-latency``
-clock at the bank port     ``checks/port_clock.tcl``   ``check-port-clock``
-=========================  ==========================  ========================================
+=========================  =============================  ================================================
+check                      script                         make target
+=========================  =============================  ================================================
+four-state reset           ``checks/reset_x.sh``          ``check-reset-x``, ``check-reset-x-engine``,
+                                                          ``check-reset-x-top``
+scan shift                 ``checks/scan_shift.sh``       ``check-scan-engine``, ``check-scan-top``
+SLVT share                 ``checks/vt_share.tcl``        ``check-vt-engine``, ``check-vt-top``
+engine utilization         ``checks/utilization.tcl``     ``check-utilization``
+routing layers             ``checks/routing_layers.tcl``  ``check-routing-layers``
+bank access latency        ``checks/bank_latency.sh``     ``check-bank-latency``
+clock at the bank port     ``checks/port_clock.tcl``      ``check-port-clock``
+=========================  =============================  ================================================
 
 The databases are named by ``ENGINE_CHECK_ODB`` (default
 ``build/lsd_engine/3_place.odb``), ``TOP_CHECK_ODB``
@@ -229,17 +230,17 @@ repeats ``scan_in[k]`` and compares them with the expected ones. The lengths
 are taken from the flow, as given in the next table, and their sum must
 equal the number of ``SDFH`` cells in the netlist.
 
-==========  =======================================  ================================
-level       expected length                          expected polarity
-==========  =======================================  ================================
-engine      ``scan_chains.rpt`` beside the database  non-inverting (end buffer or
-                                                     inverter)
-top         ``chain N: M flops`` in ``place.log``     inverting for an odd length,
-                                                     because no end cell is added
-engine      1, through ``checks/scan_engine_stub.sv``  non-inverting
+==========  ===========================================  ================================
+level       expected length                              expected polarity
+==========  ===========================================  ================================
+engine      ``scan_chains.rpt`` beside the database      non-inverting (end buffer or
+                                                         inverter)
+top         ``chain N: M flops`` in ``place.log``        inverting for an odd length,
+                                                         because no end cell is added
+engine      1, through ``checks/scan_engine_stub.sv``    non-inverting
 chains at
 the top
-==========  =======================================  ================================
+==========  ===========================================  ================================
 
 At the top, each engine is replaced by a stand-in with one flip-flop per
 chain, so the top's wiring of chains 0 to 31 is checked together with its
@@ -405,13 +406,13 @@ a development run of the engine back end (``build/back/lsd_engine/4_cts.odb``),
 with placement parasitics and the clock wires estimated on M5. The arrivals
 at SS are given in the next table.
 
-========================  =========  ========  ========  ========
-registers                 count      min (ps)  mean (ps) max (ps)
-========================  =========  ========  ========  ========
-all registers and SRAMs   9,526      318.7     340.4     368.1
-bank input registers      273        345.2     351.6     357.6
-bank output registers     208        347.3     353.8     357.3
-========================  =========  ========  ========  ========
+========================  =========  ========  =========  ========
+registers                 count      min (ps)  mean (ps)  max (ps)
+========================  =========  ========  =========  ========
+all registers and SRAMs   9,526      318.7     340.4      368.1
+bank input registers      273        345.2     351.6      357.6
+bank output registers     208        347.3     353.8      357.3
+========================  =========  ========  =========  ========
 
 Every port register lies within 17.2 ps of the mean, so the check passed. On
 a scratch copy with four ``BUFx2`` cells in front of the clock pin of the

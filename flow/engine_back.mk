@@ -6,7 +6,7 @@
 KLAYOUT     ?= klayout
 BACK_INPUTS := $(VIEWS) $(ENGINE_SDC)
 
-.PHONY: engine-cts engine-route engine-final engine-timing engine-gds engine-routed-views engine-back
+.PHONY: engine-cts engine-route engine-eco engine-final engine-timing engine-gds engine-routed-views engine-back
 
 # ----------------------------------------------------------------------
 # Stages
@@ -18,11 +18,15 @@ $(eval $(call stage,cts,$(ENGINE_DIR)/3_place.odb $(BACK_INPUTS) flow/cts.tcl,4_
 $(eval $(call stage,route,$(ENGINE_DIR)/4_cts.odb $(BACK_INPUTS) flow/route.tcl,5_route.odb,\
 	$(OPENROAD) flow/route.tcl))
 
-$(eval $(call stage,final,$(ENGINE_DIR)/5_route.odb $(BACK_INPUTS) flow/final.tcl,6_final.odb,\
+$(eval $(call stage,eco,$(ENGINE_DIR)/5_route.odb $(BACK_INPUTS) flow/eco_extract.tcl flow/eco.tcl,5_2_eco.odb,\
+	{ $(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/eco.tcl; }))
+
+$(eval $(call stage,final,$(ENGINE_DIR)/5_2_eco.odb $(BACK_INPUTS) flow/final.tcl,6_final.odb,\
 	$(OPENROAD) flow/final.tcl))
 
 engine-cts:   $(ENGINE_DIR)/cts.stamp
 engine-route: $(ENGINE_DIR)/route.stamp
+engine-eco:   $(ENGINE_DIR)/eco.stamp
 engine-final: $(ENGINE_DIR)/final.stamp
 
 # ----------------------------------------------------------------------
@@ -77,7 +81,9 @@ engine-gds: $(ENGINE_DIR)/6_final.gds
 # from placement. For the routed engine a run-time wrapper marks the tree
 # as built and reads the extracted SPEF in place of the estimate, so that
 # the views for the top carry the engine's clock insertion delay.
-engine-routed-views: $(ENGINE_DIR)/6_final.odb $(VIEWS) $(ENGINE_SDC) flow/engine_views.tcl
+engine-routed-views: $(VIEW_DIR)/routed.stamp
+
+$(VIEW_DIR)/routed.stamp: $(ENGINE_DIR)/6_final.odb $(VIEWS) $(ENGINE_SDC) flow/engine_views.tcl
 	@mkdir -p $(VIEW_DIR)
 	@printf '%s\n' 'set ::clock_tree_built 1' \
 	    'proc estimate_parasitics {args} { read_spef $$::out_dir/6_final.spef }' \
@@ -87,5 +93,6 @@ engine-routed-views: $(ENGINE_DIR)/6_final.odb $(VIEWS) $(ENGINE_SDC) flow/engin
 	        > $(VIEW_DIR)/views_$$corner.log 2>&1 || { tail -n 30 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
 	    $(call sdc_names_found,$(VIEW_DIR)/views_$$corner.log) || exit 1; \
 	done
+	@touch $@
 
 engine-back: engine-gds engine-timing
