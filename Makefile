@@ -149,4 +149,5 @@ clean-engine:
 -include flow/ci.mk
 
 -include flow/checks.mk
+-include flow/flat.mk
 -include flow/signoff.mk

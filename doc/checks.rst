@@ -423,6 +423,249 @@ input register of ``bank_wr_en``, it failed::
 The top level has no database after clock tree synthesis yet, so the top
 part of the check has not been run.
 
+Timing across the hierarchy
+===========================
+
+Measurement
+-----------
+
+Each level is timed alone, against the port budgets of the Vasteras-LSD
+Flow, section 4. ``checks/flat_timing.tcl`` and ``checks/hier_clock.tcl`` time
+``lsd_top`` and its eight engines as one design in OpenSTA instead, so every
+path across an engine pin sees the wires and clock trees of both levels. The
+two scripts share ``checks/flat_common.tcl``. ``checks/flat_timing.sh`` runs
+each ``sta`` session with 4 threads and fails it after 3,600 s
+(``FLAT_TIMEOUT_S``). A session takes about 10 GB, so the sessions wait for
+each other on a lock file (``FLAT_LOCK``, default
+``/tmp/lsd_flat_sta.lock``). A session reads one mode at one corner, as
+given in the next table, because the delays of several corners loaded into
+one session are mixed.
+
+==============  ==============================================================
+input           content
+==============  ==============================================================
+Liberty         the kit libraries listed by ``flow/engine.tcl`` at SS or FF,
+                and the typical view of ``fakeram7_64x256`` at both corners
+netlists        the engine netlist first, then the top netlist, linked as
+                ``lsd_top``
+parasitics      the top SPEF, then the engine SPEF once for every engine with
+                ``read_spef -path u_engine_N``
+constraints     the top SDC of the mode, read after ``::clock_tree_built`` is
+                set, with clocks propagated, and the engine's SRAM derate of
+                0.90 (early) and 1.10 (late)
+==============  ==============================================================
+
+The top SPEF is read first, because each engine SPEF joins its port nets to
+the top's nets at the engine pins. The 5% derates come from the top SDC,
+which lacks the SRAM derate of the engine SDC, so the check adds it.
+
+The top SDC's port budgets count from the register nearest the mean clock
+arrival of all registers in the session. In the flat session these are
+mostly engine registers, while the top's own sign-off counts only the top's
+registers. The top's ports are therefore timed here against a reference
+that differs from the top's sign-off by about the difference between the
+engine and top insertion delays that ``hier_clock.tcl`` prints.
+
+``make flat-timing`` (``flow/flat.mk``) runs ``func`` and ``shift`` at SS
+and FF, and ``make hier-clock`` runs ``func`` at SS and FF. The inputs and
+the limit are set by the variables in the next table, given to make or in
+the environment. Reports and logs are written to ``build/flat``.
+
+====================  =================================  ===================================
+variable              default                            content
+====================  =================================  ===================================
+``FLAT_ENGINE_V``     ``build/lsd_engine/6_final.v``     engine netlist
+``FLAT_ENGINE_SPEF``  ``build/lsd_engine/6_final.spef``  engine SPEF, read for every engine
+``FLAT_TOP_V``        ``build/lsd_top/6_final.v``        top netlist
+``FLAT_TOP_SPEF``     ``build/lsd_top/6_final.spef``     top SPEF, ``none`` for a top that
+                                                         has not been extracted
+``FLAT_MODES``        ``func shift``                     modes of ``flat-timing``
+``FLAT_CORNERS``      ``SS FF``                          corners of both targets
+``HIER_SKEW_PS``      ``30``                             limit of ``hier-clock``
+``FLAT_ENGINES``      ``u_engine_0`` to ``u_engine_7``   engines whose SPEF is read
+``FLAT_SDC``          ``constraints/lsd_top.MODE.sdc``   top SDC
+``FLAT_INPUTS_ONLY``  ``0``                              ``1`` stops after the input checks,
+                                                         for ``flat-fails``
+====================  =================================  ===================================
+
+Both checks fail on the input faults given in the next table. A session
+that gets past them still prints its figures. ``FLAT_TOP_SPEF=none`` always
+leads to a fault, because the top's nets then have no parasitics.
+
+==============================================  =================================================
+message                                         fault
+==============================================  =================================================
+``missing file``                                an input file is missing
+``lsd_top does not link``                       the link of ``lsd_top`` fails
+``no timing view for``                          a cell other than a tap, filler or decap has no
+                                                Liberty view
+``listed twice``                                an engine is listed twice in ``FLAT_ENGINES``
+``is no linked lsd_engine instance``            a listed engine is no linked ``lsd_engine``
+``names that match nothing``                    a SPEF or SDC name matches nothing
+``loaded drivers without full parasitics``      a loaded driver has no or partial parasitics
+==============================================  =================================================
+
+A driver whose net has no load needs no parasitics, so it is only counted.
+Each engine has 136 of them, the unused outputs of its SRAMs.
+
+``flat_timing.tcl`` passes when no fault is found and both the setup and
+the hold WNS are positive. It prints the figures of the next table. The
+worst setup and hold paths (``full_clock_expanded``) are written to
+``.paths.rpt`` and the drivers without parasitics to ``.annotation.rpt``.
+
+===============================================  ===================================================
+figure                                           content
+===============================================  ===================================================
+``unloaded``, ``unannotated``, ``partial``       drivers without parasitics in the top and in each
+                                                 engine, with no load, loaded, or partly annotated
+``setup_wns_ps``, ``setup_tns_ps``               worst and total negative setup slack
+``setup_viol``                                   endpoints with negative setup slack
+``hold_wns_ps``, ``hold_tns_ps``, ``hold_viol``  the same for hold
+===============================================  ===================================================
+
+``hier_clock.tcl`` takes the arrival of every register's active clock edge
+from the sign-off script's ``::clock_arrival::latencies``, midway between
+its early and late arrival. For each engine, the top side holds the top's
+registers that launch into its ``bank_wr_*``, ``bank_rd_en`` and
+``bank_rd_addr`` pins (``get_fanin``) and those that capture from its
+``bank_rd_data`` pins (``get_fanout``). The engine side holds the engine's
+registers that capture from and launch into the same pins. The figures are
+given in the next table.
+
+================================================================  ==============================================
+figure                                                            content
+================================================================  ==============================================
+``top_regs``, ``top_min``, ``top_mean``, ``top_max``              number of registers and their arrival on the
+                                                                  top side
+``engine_regs``, ``engine_min``, ``engine_mean``, ``engine_max``  the same on the engine side
+``difference``                                                    engine side mean less top side mean
+``skew``                                                          latest less earliest arrival over both sides
+``insertion``                                                     mean arrival at all registers and SRAMs of
+                                                                  the engine
+``top registers``                                                 mean arrival at all registers of the top
+================================================================  ==============================================
+
+The check fails when the difference of any engine is larger than
+``HIER_SKEW_PS``. Sign-off holds the registers on port paths within 5% of
+the period or 30 ps of the mean for ASAP7 (``signoff help timing``, clock
+items). The default of 30 ps is the tighter of the two at 1,250 ps, where
+5% is 62.5 ps.
+
+Figures that rest on the typical-only SRAM model are estimates. These are
+the slacks of paths into and out of the SRAMs and the arrivals at the SRAM
+clock pins.
+
+Results
+-------
+
+No final netlist and SPEF of the top existed when the checks were written,
+so both were run on development inputs. The engine was the routed engine of
+a development run (``build/back/lsd_engine``, from an older netlist with the
+same ports). The top was the placed top (``build/lsd_top/3_place.v`` of
+21:15), which has no clock tree and no SPEF (``FLAT_TOP_SPEF=none``). The
+figures describe these inputs and not the design.
+
+Both checks failed on these inputs, as they must. The top has 11,834 loaded
+drivers without full parasitics. Each engine has 212 partly annotated
+drivers, its ``bank_rd_data`` and ``scan_out`` pins, whose nets continue in
+the top. Every other loaded driver of the engines was annotated. In the top,
+``clk`` drives 3,463 clock pins straight from the port's
+``BUFx2_ASAP7_75t_L`` with a slew of 9.3 ns at SS, which gives the slacks of
+the next table.
+
+=====  ======  ==========  ===============  ==========  ==========  ===============  ==========
+mode   corner  setup WNS   setup TNS        setup       hold WNS    hold TNS         hold
+               (ps)        (ps)             endpoints   (ps)        (ps)             endpoints
+=====  ======  ==========  ===============  ==========  ==========  ===============  ==========
+func   SS      -2,224.4    -64,828,833.5    63,420      -1,927.1    -94,296,702.1    63,635
+func   FF      -393.7      -593,487.2       7,828       -816.3      -35,750,043.2    63,667
+shift  SS      +3,375.8    0                0           -1,927.1    -13,830,868.8    9,945
+shift  FF      +4,830.8    0                0           -816.3      -5,974,127.8     9,961
+=====  ======  ==========  ===============  ==========  ==========  ===============  ==========
+
+The worst hold path runs in both modes from a spine hop register
+(``u_xbar_hop_3``) to an input register of ``u_engine_3``, whose clock comes
+later through the engine's tree, driven with that slew. The worst setup
+path at FF starts at ``scan_in[33]``, whose input delay counts from an
+engine register (``u_engine_0/u_llr_unit``), as described above.
+
+The arrivals at the bank port are given in the next table. All eight
+engines gave the same figures, because the top's clock reaches every engine
+pin over one net without wires.
+
+======  ========  =========  ===========  ===========  ============  ===========  ==========
+corner  top side  top side   engine side  engine side  difference    skew (ps)    engine
+        regs      mean (ps)  regs         mean (ps)    (ps)                       insertion
+                                                                                  (ps)
+======  ========  =========  ===========  ===========  ============  ===========  ==========
+SS      480       3,599.9    480          4,537.5      +937.5        947.9        4,529.1
+FF      480       1,972.4    480          2,289.6      +317.2        326.8        2,275.8
+======  ========  =========  ===========  ===========  ============  ===========  ==========
+
+The mean insertion delay of the top's 3,466 registers was 3,601.3 ps at SS
+and 1,972.6 ps at FF.
+
+The sessions ran one at a time. A session took 811 s (func, SS), 753 s
+(func, FF), 277 s (shift, SS) and 299 s (shift, FF) for ``flat_timing.tcl``
+and 512 s (SS) and 485 s (FF) for ``hier_clock.tcl``, and used at most
+9.5 GiB of memory.
+
+A second run took later inputs, the final engine netlist and SPEF of 21:03
+and a netlist written by OpenROAD (``write_verilog``) from the top's
+database after clock tree synthesis (``build/lsd_top/4_cts.odb`` of 22:13),
+still without a top SPEF. These copies are kept under ``build/flat/dev``.
+Again only the 212 port drivers of each engine were partly annotated. The
+arrivals at the bank port are given in the next table. The top's wires are
+missing, so the top's arrivals lack their wire delay and the differences
+are indications only.
+
+==============  =========  ===========  ===========  ===========  ==========  ==========
+engine          top side   engine side  difference   difference   skew at SS  engine
+                mean at    mean at      at SS (ps)   at FF (ps)   (ps)        insertion
+                SS (ps)    SS (ps)                                            at SS (ps)
+==============  =========  ===========  ===========  ===========  ==========  ==========
+``u_engine_0``  579.4      623.0        +43.6        +31.2        119.7       608.6
+``u_engine_1``  574.2      643.6        +69.4        +46.3        149.9       629.2
+``u_engine_2``  582.7      663.1        +80.4        +53.5        137.0       648.7
+``u_engine_3``  596.6      607.3        +10.7        +10.3        118.2       592.9
+``u_engine_4``  579.7      621.4        +41.7        +30.4        153.1       607.0
+``u_engine_5``  582.7      643.6        +60.8        +41.1        123.2       629.2
+``u_engine_6``  584.6      642.7        +58.1        +40.4        115.9       628.2
+``u_engine_7``  596.6      607.3        +10.7        +10.3        118.2       592.9
+==============  =========  ===========  ===========  ===========  ==========  ==========
+
+The check failed for six engines at both corners. Only the engines of
+column 3 lie within 30 ps, and the engines of columns 1 and 2 are clocked
+latest. The mean insertion delay of the top's registers was 582.6 ps at SS
+and 347.0 ps at FF. ``flat_timing.tcl`` gave a setup WNS of +10.9 ps at
+``func`` and SS, on a path inside ``u_engine_0``, and a hold WNS of
+-115.2 ps on 1,090 endpoints, the worst on a scan path inside the top's
+ingress, which has no wires in this run. These sessions took 231 s and
+333 s (``hier_clock.tcl`` at SS and FF) and 311 s (``flat_timing.tcl``).
+
+``make flat-fails`` runs the checks on the faulty inputs of the next table,
+written to ``build/flat/fails``, and passes only if each run fails with its
+expected message. It passed on the first development inputs in 1,221 s.
+
+===================  ======================================  =========================================================
+check                faulty input                            message
+===================  ======================================  =========================================================
+``flat_timing.tcl``  ``FLAT_ENGINE_SPEF`` names an absent    ``missing file build/flat/dev/fails/absent.spef``
+                     file
+``flat_timing.tcl``  top netlist given as engine netlist     ``no timing view for lsd_engine``
+``flat_timing.tcl``  ``u_engine_8`` listed instead of        ``u_engine_8 is no linked lsd_engine instance of lsd_top``
+                     ``u_engine_7``
+``flat_timing.tcl``  ``u_engine_6`` listed twice             ``u_engine_6 listed twice in FLAT_ENGINES``
+``flat_timing.tcl``  ``u_engine_7`` left out                 ``... u_engine_7 (57315)``, its loaded drivers
+``flat_timing.tcl``  top SDC with ``set_load`` on the        ``SDC names that match nothing: 1, first: Warning 366:
+                     absent port ``llr_ready``               lsd_top.func.sdc line 39, port 'llr_ready' not found.``
+``hier_clock.tcl``   ``HIER_SKEW_PS=0``                      ``engine side minus top side beyond 0 ps``
+===================  ======================================  =========================================================
+
+The last three runs also reported the faults of the development inputs, so
+for them the expected message, and not the failure alone, shows that the
+fault was found.
+
 Open items
 ==========
 
@@ -440,3 +683,7 @@ The items below were not met or not checked.
 #. The scan check does not check the order of the flops within a chain
    against the stitching, so two links exchanged inside one chain at equal
    positions would pass.
+#. The checks of timing across the hierarchy have run only on development
+   inputs without a top SPEF, so neither has passed. With the top's clock
+   tree, six engines were clocked 40 to 80 ps later than the top's
+   registers at their bank ports.

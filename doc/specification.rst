@@ -385,8 +385,20 @@ power only.
 The first estimate of an engine is 6,000 um2 of cells and 4,670 um2 of SRAM.
 At 53% utilization, counted as cell and macro area over core area, this gives
 about 20,100 um2, for example 113 um by 178 um, and a die of about 522 um by
-392 um. The outlines are set from the first placed design and fixed at RTL
-freeze.
+392 um. The outlines were set from the first placed design and are fixed at
+RTL freeze, as given in the next table. The engine came out larger than the
+estimate because it has 1.6 times the estimated cells.
+
+=================  ======================  ==================================
+block              die (um)                core
+=================  ======================  ==================================
+``lsd_engine``     123.660 x 195.210       inset 2.160 um on every side
+``lsd_top``        564.192 x 426.060       inset 0.540 um, aspect 1.324
+=================  ======================  ==================================
+
+The engine positions in the top and the widths of the strips and channels
+are given in the top-level flow document (Vasteras-LSD Top-Level Flow,
+sections Floorplan and Pins).
 
 Clocking
 ========
@@ -406,3 +418,12 @@ M8 and M9 mesh. The supply enters from the chip's bump array on M9 every
 50 um for each rail. The static IR-drop limit of 3% per rail is shared out as
 0.8% inside an engine and 2.2% at the top, because the drops add. Each SRAM is
 counted at 4 mW while active.
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit 25c0256, the last change to
+``rtl/``. Its synthesised engine netlist is identical to that of commit
+f60f974, on which the routed engine was built. After the freeze an RTL
+change needs a reason from a report, a review or a failing test, given in
+its commit message.
