@@ -104,11 +104,15 @@ proc is_logic {inst} {
                   && ![dict exists $::arrival [$inst getName]]}]
 }
 
+# Hold buffers after routing stand up to a dozen deep between a port and
+# its register
+set search_depth 32
+
 proc registers_from {net} {
     set found {}
     set todo [list $net]
     set seen [dict create]
-    for {set depth 0} {$depth < 8 && [llength $todo] > 0} {incr depth} {
+    for {set depth 0} {$depth < $::search_depth && [llength $todo] > 0} {incr depth} {
         set next {}
         foreach net $todo {
             if {[dict exists $seen [$net getName]]} continue
