@@ -165,6 +165,7 @@ set cts_hold_margin        5
 
 set route_setup_margin     5
 set route_hold_margin      10
+set route_hold_repair      0
 
 # Share of each layer's tracks held back from the global router. With 0.25
 # on M4 and M6 the spine overflowed and 30 extra iterations had not

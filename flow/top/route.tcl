@@ -52,10 +52,16 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $route_hold_margin
-read_sdc $::env(TOP_SDC_SHIFT)
-repair_timing -hold -hold_margin $route_hold_margin
-read_sdc $::env(TOP_SDC_FUNC)
+# Hold repair on global-route parasitics found 1,795 endpoints within the
+# margin and had placed no buffer after 30 minutes, each insertion
+# rerouting the crowded spine. Hold is repaired after the tree and checked
+# again on the extracted top.
+if {$route_hold_repair} {
+    repair_timing -hold -hold_margin $route_hold_margin
+    read_sdc $::env(TOP_SDC_SHIFT)
+    repair_timing -hold -hold_margin $route_hold_margin
+    read_sdc $::env(TOP_SDC_FUNC)
+}
 
 global_route -start_incremental
 detailed_placement
