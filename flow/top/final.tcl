@@ -28,6 +28,19 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 check_placement -verbose
 global_connect
 
+# insert_buffer gives a clock balance buffer and its output net the same
+# name, and a SPEF node of such a net then reads as a pin of the buffer
+# (STA-1652). The buffers are renamed.
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clkbal* $name] && [$block findNet $name] ne "NULL"} {
+        $inst rename ${name}_buf
+        incr renamed
+    }
+}
+puts "final: $renamed clock balance buffers renamed"
+
 # ----------------------------------------------------------------------
 # Database, DEF and netlist
 # ----------------------------------------------------------------------
