@@ -258,7 +258,11 @@ Trial run
 
 The run recorded here placed the top from the RTL of commit f60f974 with the
 engine views written from the placed engine of the same commit, with 8
-threads (runs/2026-12-20-trial-placement.rst).
+threads (runs/2026-12-20-trial-placement.rst). Its netlist came from the
+synthesis fault described in the record of R-09, which mapped inverted
+inputs as true ones, so its figures describe a faulty netlist. The routed
+top, from the corrected synthesis, is recorded in
+runs/2026-12-20-top-signoff.rst.
 
 Synthesis and placement
 -----------------------

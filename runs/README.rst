@@ -100,3 +100,33 @@ was written.
      - 0 (router)
      - n/a
      - 2026-12-20-engine-routed.rst
+   * - R-08
+     - engine
+     - ECO, GDS, sign-off
+     - +10.8
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 8,308
+     - 2026-12-20-engine-signoff.rst
+   * - R-09
+     - top
+     - global route (development)
+     - +18.4 (tree)
+     - 0
+     - +4.9 (FF, tree)
+     - 0
+     - not run
+     - n/a
+     - 2026-12-20-top-clock-and-route.rst
+   * - R-10
+     - top
+     - route, GDS, sign-off
+     - -90.8
+     - -0.13
+     - -68.1 (FF)
+     - 0
+     - 0 (router)
+     - see record
+     - 2026-12-20-top-signoff.rst

@@ -10,40 +10,46 @@ vector scheduler and a systolic crossbar, and places the eight engines as
 hardened blocks, each with three 64x256 SRAMs. The subsystem takes one vector
 every 4 cycles and returns its LLRs exactly *L* cycles later (170 to 320).
 
-![Trial placement of lsd_top](runs/lsd_top_place.png)
+![Routed lsd_top](runs/lsd_top_final.png)
 
-Engines in grey with their SRAMs in green, ingress and scheduler in red,
-request hops in the spine in orange, return chains in blue, response register
-in purple (trial placement, `runs/2026-12-20-trial-placement.rst`).
+Final placement of the routed top: engines in grey with their SRAMs in
+green, ingress and scheduler in red, request hops in the spine in orange,
+return chains in blue, response register in purple, clock, hold and repair
+buffers in grey (R-10, `runs/2026-12-20-top-signoff.rst`).
 
 ## Targets and results
 
-The design is **not signed off**. It has reached trial placement at both
-levels, and the engine has a first clock tree, route and GDS (R-07, 0 router
-violations, extracted SS setup +51.9 ps, FF hold -3.2 ps); the top's back
-end and the full sign-off are open. The next
-table gives the specification's targets against what was measured, with the
-run and commit of each.
+The design is **not signed off**. The engine partition is signed off
+(`SIGNOFF PASS lsd_engine`, R-08). The top is routed to GDS with the eight
+engines as hardened blocks, and its sign-off fails on slack, slew, port
+skew and IR drop (R-10); every miss stands in `signoff/pending`. The RTL is
+frozen at 25c0256. The next table gives the specification's targets against
+what was measured, with the run and commit of each.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, func | 1.25 ns at SS, 5% OCV | engine WNS +1.9 ps, top +19.0 ps (placed, ideal clock) | R-05, R-06, f60f974 |
-| hold | met at SS and FF | top +15.7 ps at SS (placed); FF not run | R-06, f60f974 |
+| clock, func, engine | 1.25 ns at SS, 5% OCV | setup +10.8 ps SS, hold +16.0 ps SS, +4.4 ps FF (sign-off, extracted) | R-08, b45ea79 |
+| clock, func, top | 1.25 ns at SS, 5% OCV | setup -90.8 ps SS (2 endpoints), hold -44.6 ps SS, -68.1 ps FF (217 endpoints) | R-10 |
+| clock, shift | 10 ns | engine setup +4,602 ps, hold +5.6 ps FF; top hold as in func | R-08, R-10 |
+| flat timing | as per level | func SS setup -97.1 ps, hold -44.6 ps; func FF setup +84.8 ps, hold -68.1 ps; shift SS setup +4,398 ps, hold -44.6 ps | R-10, `make flat-timing` |
 | vector rate | 4 cycles per vector | 4.00 | bench `test=workload`, 65670db |
 | output latency | at most 320, constant | 320 for every vector (max = min) | bench `test=workload`, 65670db |
-| bank access | 7 cycles, every engine | 7 (assertions, unit tests) | `tests/top`, `tests/engine` |
-| cells per engine | about 28,000 | 44,838 at synthesis, 47,494 placed (`LIST_SIZE` 8) | R-01, R-05 |
-| cells at the top | about 12,000 | 5,539 at synthesis, 11,361 placed | R-06 |
-| engine utilization | 53% | 52.46% (123.66 x 195.21 um) | R-05 |
-| top outline | about 4:3 | 564.19 x 426.06 um, 1.324 | R-06 |
-| channels between engines | at most 12 um | 11.88 um widest | R-06 |
-| top global route | no overflow | 0 on M2 to M7 (estimate after placement) | R-06 |
-| SLVT share | at most 32% per level | engine 0% (LVT flow); top not counted | R-05 |
-| layers | engine M1-M6, top M7, M8-M9 power | not routed yet | open |
-| static IR drop | 0.8% engine, 2.2% top | engine 0.24% (sign-off, workload, first routed engine); top not run | R-07 |
-| mutants | 85% of 30, 70% of 20 in control | engine 26/30 and 17/20, top 30/30 and 19/20 | `signoff run --only mutants`, b8ab85e |
-| coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 100% | `signoff run --only coverage`, b8ab85e |
-| sign-off | SIGNOFF PASS at both levels | engine: 19 checks pass incl. drc, lvs, ir; slack (FF hold -3.2 ps), electrical, rtl, record fail; top: lock, design, bench, mutants pass | R-07; `signoff run --only`, f1dc59c |
+| bank access | 7 cycles, every engine | 7 (assertions, unit tests, `checks/bank_latency.sh`) | R-08 |
+| cells per engine | about 28,000 | 44,838 at synthesis, 57,184 routed | R-08 |
+| cells at the top | about 12,000 | see R-10 | R-10 |
+| engine outline | fixed at freeze | die 123.66 x 195.21 um, core 119.34 x 190.89 um | R-08 |
+| engine utilization | 53% | 52.46% placed, 57.29% routed (own check, band 50% to 56%) | R-05, R-08 |
+| top outline | about 4:3 | die 564.192 x 426.060 um (1.324), core inset 0.54 um | R-10 |
+| channels between engines | at most 12 um | 11.88 um widest | R-10 |
+| clock skew, engine | port registers within 5% of the period | 23.1 ps port skew, 56.1 ps skew, 311 ps insertion at SS | R-08 |
+| clock balance, top | registers on both sides of a bank port together | top registers 830 to 857 ps, engines 832 to 848 ps at SS after the tree; port skew 80.7 ps after routing (limit 62.5 ps) | R-10 |
+| routing | no violation | engine 0, top 0 router violations | R-08, R-10 |
+| SLVT share | at most 32% per level | 0% at both levels (LVT flow) | R-08, R-10 |
+| layers | engine M1-M6, top M7, M8-M9 power | engine up to M6, top signal up to M7 (own check) | R-08, R-10 |
+| static IR drop | 0.8% engine, 2.2% top | engine 0.24%; top 16.0% VDD, 6.8% VSS | R-08, R-10 |
+| mutants | 85% of 30, 70% of 20 in control | engine 86.7% and 85.0%; top 30/30 and 19/20 | R-08; b8ab85e |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | R-08, R-10 |
+| sign-off | SIGNOFF PASS at both levels | engine PASS (27 checks); top FAIL (slack, electrical, clocks, ir) | R-08, R-10 |
 
 Figures that rest on the SRAM's typical-only Liberty (every path through an
 SRAM) are estimates.
@@ -95,18 +101,42 @@ again since.
 
 Other targets:
 
+    make signoff                                  # both levels to GDS, sign-off, own checks
+    make engine-gds engine-timing engine-routed-views   # engine to GDS and its views
+    make top-gds top-sources                      # top to GDS with the routed engines
+    make checks flat-timing hier-clock            # the project's own checks
     make engine-place engine-check engine-views   # engine through placement
     make top                                      # top through placement
     python3 -m unittest discover model            # model tests
     bash tests/run_bench.sh                       # top-level bench, every run
 
 `build/` holds every result and is rebuilt from committed files. Each stage
-runs again when the content of its inputs changes.
+runs again when the content of its inputs changes. `make signoff` takes
+several hours (the engine's two detailed routes took 61 and 93 minutes and
+the top's 47 minutes on this machine) and runs outside CI.
+
+`signoff` (version 1.6d) is the project's sign-off. Utilization, SLVT share,
+clock skew at the bank port across the hierarchy, flat timing, scan shift,
+the four-state reset simulation and the bank access latency are the
+project's own scripts in `checks/` (`doc/checks.rst`), each seen to fail on a
+faulty input.
 
 ## Open
 
-- The top's clock tree, routing and GDS, the engine's FF hold (-3.2 ps) and
-  static drop (2.01% estimate against 0.8%), and the full sign-off.
+Every open item stands in `signoff/pending` with its figure. In short:
+
+- Top timing: setup -90.8 ps at SS on two paths into the response register,
+  hold -68.1 ps at FF on 217 endpoints, 222 pins over the slew limit. Hold
+  was repaired only after the tree, and the top has no ECO on its extracted
+  parasitics yet; that is the next step, as it was for the engine.
+- Top port-register skew 80.7 ps (limit 62.5 ps) at the response register.
+- Top static IR drop 16.0% (VDD) and 6.8% (VSS) against 2.2%, along the
+  spine band; not yet understood.
+- Engine utilization 57.29% against 53%, from hold buffers on scan paths;
+  stitching the chains by clock leaf is planned.
+- The top's stages after synthesis do not list the engine views among their
+  inputs, so a change of the views alone does not rerun them.
+- Flat timing fails on the same paths as the top's sign-off.
 - The engine's cell count is 1.6 times the specification's estimate at every
   legal list length (`runs/2026-12-20-list-size.rst`).
 - The locked limits plan 56,000 cells for the engine and 24,000 for the top,
