@@ -24,14 +24,23 @@ signoff-top: signoff-engine top-back
 	    --out $(SIGNOFF_DIR)/lsd_top 2>&1 | tee $(BUILD_DIR)/signoff_top.log
 	@grep -q '^SIGNOFF \(PASS\|OPEN\)' $(BUILD_DIR)/signoff_top.log
 
-# The project's own checks on the final databases of both levels
+# The project's own checks on the final databases of both levels. Every
+# check runs, and the target fails if any of them failed.
+FINAL_CHECKS = checks \
+               check-reset-x-engine check-reset-x-top \
+               flat-timing hier-clock
+FINAL_CHECK_VARS = ENGINE_CHECK_ODB=$(BUILD_DIR)/lsd_engine/6_final.odb \
+                   TOP_CHECK_ODB=$(BUILD_DIR)/lsd_top/6_final.odb \
+                   CTS_CHECK_ODB=$(BUILD_DIR)/lsd_engine/6_final.odb \
+                   ROUTED_CHECK_ODB=$(BUILD_DIR)/lsd_engine/6_final.odb \
+                   RESET_X_ENGINE=$(BUILD_DIR)/lsd_engine/6_final.v \
+                   RESET_X_TOP=$(BUILD_DIR)/lsd_top/6_final.v
+
 signoff-checks: top-back
-	$(MAKE) --no-print-directory checks \
-	    ENGINE_CHECK_ODB=$(BUILD_DIR)/lsd_engine/6_final.odb \
-	    TOP_CHECK_ODB=$(BUILD_DIR)/lsd_top/6_final.odb \
-	    CTS_CHECK_ODB=$(BUILD_DIR)/lsd_engine/6_final.odb
-	$(MAKE) --no-print-directory check-reset-x-engine check-reset-x-top \
-	    RESET_X_ENGINE=$(BUILD_DIR)/lsd_engine/6_final.v RESET_X_TOP=$(BUILD_DIR)/lsd_top/6_final.v
+	@status=0; \
+	for target in $(FINAL_CHECKS); do \
+	    $(MAKE) --no-print-directory -k $$target $(FINAL_CHECK_VARS) || { echo "signoff-checks: $$target FAILED"; status=1; }; \
+	done; \
 	$(MAKE) --no-print-directory check-routing-layers ROUTE_LEVEL=top \
-	    ROUTED_CHECK_ODB=$(BUILD_DIR)/lsd_top/6_final.odb
-	$(MAKE) --no-print-directory flat-timing hier-clock
+	    ROUTED_CHECK_ODB=$(BUILD_DIR)/lsd_top/6_final.odb || { echo "signoff-checks: top routing layers FAILED"; status=1; }; \
+	exit $$status
