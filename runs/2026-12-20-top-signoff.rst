@@ -89,16 +89,31 @@ Flat timing
 ===========
 
 ``make flat-timing`` read both final netlists, the top SPEF and the engine
-SPEF once for each of the eight instances. The results are given in the next
-table. The worst paths are those of the top's sign-off.
+SPEF once for each of the eight instances, one ``sta`` session a mode and
+corner (250 s to 363 s each). The results are given in the next table. The
+worst paths are those of the top's sign-off.
 
-=====  ======  ==============  =============
-mode   corner  setup WNS (ps)  hold WNS (ps)
-=====  ======  ==============  =============
-func   SS      -97.1           -44.6
-func   FF      +84.8           -68.1
-shift  SS      +4,398.1        -44.6
-=====  ======  ==============  =============
+=====  ======  ==============  =============  ====================
+mode   corner  setup WNS (ps)  hold WNS (ps)  hold failing
+=====  ======  ==============  =============  ====================
+func   SS      -97.1           -44.6          93
+func   FF      +84.8           -68.1          789
+shift  SS      +4,398.1        -44.6          63
+shift  FF      +4,519.4        -68.1          785
+=====  ======  ==============  =============  ====================
+
+``make hier-clock`` compared the clock arrival of the 480 registers on each
+side of every engine's bank port. After routing the engine side is earlier
+than the top side by the amounts in the next table, against a limit of
+30 ps. After the tree, on placement parasitics with the clock wires
+estimated on M5, the two sides had been within 10 ps of each other.
+
+========  ========================  ========================
+corner    engine side earlier by    top-side mean insertion
+========  ========================  ========================
+SS        28.8 ps to 66.3 ps        848 ps to 881 ps
+FF        29.8 ps to 50.1 ps        540 ps to 560 ps
+========  ========================  ========================
 
 Own checks
 ==========
@@ -107,9 +122,3 @@ On the final databases, the scan shift through the top's four chains and
 the engine chain wiring, the SLVT share (0%), the routing layers (signal up
 to M7, supply up to M9) and the four-state reset simulation of both final
 netlists passed.
-
-Not run
-=======
-
-The remaining flat timing session (shift at FF) and ``make hier-clock`` had
-not finished when this record was written; see the README for their state.

@@ -31,7 +31,8 @@ what was measured, with the run and commit of each.
 | clock, func, engine | 1.25 ns at SS, 5% OCV | setup +10.8 ps SS, hold +16.0 ps SS, +4.4 ps FF (sign-off, extracted) | R-08, b45ea79 |
 | clock, func, top | 1.25 ns at SS, 5% OCV | setup -90.8 ps SS (2 endpoints), hold -44.6 ps SS, -68.1 ps FF (217 endpoints) | R-10 |
 | clock, shift | 10 ns | engine setup +4,602 ps, hold +5.6 ps FF; top hold as in func | R-08, R-10 |
-| flat timing | as per level | func SS setup -97.1 ps, hold -44.6 ps; func FF setup +84.8 ps, hold -68.1 ps; shift SS setup +4,398 ps, hold -44.6 ps | R-10, `make flat-timing` |
+| flat timing | as per level | func SS setup -97.1 ps, hold -44.6 ps; func FF setup +84.8 ps, hold -68.1 ps; shift SS +4,398 / -44.6 ps; shift FF +4,519 / -68.1 ps | R-10, `make flat-timing` |
+| bank-port clock across the hierarchy | both sides within 30 ps | engine side earlier by 28.8 to 66.3 ps at SS, 29.8 to 50.1 ps at FF | R-10, `make hier-clock` |
 | vector rate | 4 cycles per vector | 4.00 | bench `test=workload`, 65670db |
 | output latency | at most 320, constant | 320 for every vector (max = min) | bench `test=workload`, 65670db |
 | bank access | 7 cycles, every engine | 7 (assertions, unit tests, `checks/bank_latency.sh`) | R-08 |
@@ -136,7 +137,9 @@ Every open item stands in `signoff/pending` with its figure. In short:
   stitching the chains by clock leaf is planned.
 - The top's stages after synthesis do not list the engine views among their
   inputs, so a change of the views alone does not rerun them.
-- Flat timing fails on the same paths as the top's sign-off.
+- Flat timing fails on the same paths as the top's sign-off, and the
+  engine side of the bank ports is clocked up to 66 ps before the top side
+  after routing.
 - The engine's cell count is 1.6 times the specification's estimate at every
   legal list length (`runs/2026-12-20-list-size.rst`).
 - The locked limits plan 56,000 cells for the engine and 24,000 for the top,
