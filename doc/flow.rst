@@ -607,6 +607,8 @@ target                         script                         writes            
                                                               ``5_route.odb``           ``route_congestion.rpt``,
                                                                                         ``route_drc.rpt``,
                                                                                         ``route_antennas.rpt``
+``make engine-eco``            ``flow/eco_extract.tcl``,      ``5_route.spef``,         ``eco.log``,
+                               ``flow/eco.tcl``               ``5_2_eco.odb``           ``eco_drc.rpt``
 ``make engine-final``          ``flow/final.tcl``             ``6_final.odb``,          ``final_power.rpt``,
                                                               ``6_final.def``,          ``final_ir_VDD.rpt``,
                                                               ``6_final.v``,            ``final_ir_VDD.csv``,
@@ -640,8 +642,9 @@ dummy loads              none                           see section 10.2
 SRAM clock               own ``BUFx12`` a bank          beside the nearest leaf buffer, from its input
 setup margin             10 ps after the tree,          ``repair_timing -setup_margin``
                          5 ps at global route
-hold margin              5 ps after the tree and at     ``repair_timing -hold_margin``, with ``scan_en`` free
-                         global route
+hold margin              5 ps after the tree, at        ``repair_timing -hold_margin``, with ``scan_en`` free;
+                         global route and in the ECO,   20 ps more hold uncertainty on the SRAM clock pins
+                         at every endpoint
 hold buffers             up to 40% of the cells         ``-max_buffer_percent``
 signal layers            M2 to M6                       M1 for pin access in detailed routing
 clock layers             M4 to M6
@@ -695,6 +698,21 @@ both kinds are placed in one call. The kit has no
 antenna rules, so ``repair_antennas`` and ``check_antennas`` find nothing.
 The detailed router runs on M1 to M6 and the stage fails if it leaves a
 violation or an unrouted net.
+
+ECO
+---
+
+The ``eco`` stage repairs hold on the routed engine with extracted
+parasitics, because the global-route estimate missed by a few picoseconds.
+``flow/eco_extract.tcl`` extracts the routed database in a session of its
+own, since extraction drops the router's patches. ``flow/eco.tcl`` reads the
+same database and that SPEF for SS and FF, removes the fill, repairs hold
+with the route stage's 5 ps margin and the SRAM guard band inside an
+incremental global route, fills again and runs the detailed router. The
+stage fails on a router violation or an unrouted net. The final stage reads
+its database. On the run of record (runs/2026-12-20-engine-signoff.rst) it
+added 223 hold buffers, and the detailed router revisited the whole engine
+in 93 minutes.
 
 Fill, views and GDS
 -------------------
