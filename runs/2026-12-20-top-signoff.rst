@@ -56,10 +56,34 @@ FF       510.8 to 556.0, mean     529.0 to 541.8, mean
 Sign-off
 ========
 
-``signoff run signoff/lsd_top.toml -j 8 --record`` passed lock, size,
-structure, placement, design, equiv, crossings, grid, parasitics, macros,
-corners, bench, rtl, exceptions, constrained, power, sdc, coverage, gatesim,
-routing, lvs and mutants. The failing checks are given in the next table.
+``signoff run signoff/lsd_top.toml -j 8 --record`` ran for 66 minutes, 61
+of them in the DRC deck over 491 windows, and ended::
+
+   SIGNOFF FAIL lsd_top (not signed off): 25 passed; failed: ir, slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, faults,
+   record
+
+It passed lock, size, structure, placement, design, equiv, crossings, grid,
+parasitics, macros, corners, bench, rtl, exceptions, constrained, power, sdc,
+coverage, gatesim, routing, lvs, mutants, drc, levels and goals. The rows of
+``signoff/pending`` for the top were written while the run went on. The main
+figures are given in the next table.
+
+==============================  ==========================================
+figure                          value
+==============================  ==========================================
+die, core                       564.192 x 426.060 um, 563.112 x 424.980 um
+placed cells                    20,751 (8,455 logic, 3,466 flip-flops)
+cells of the assembly           345,903
+utilization (sign-off's count)  82.2%, engines included
+clock latency, skew, slew       856.0 ps, 114.8 ps, 45.3 ps at SS
+power (workload, TT)            279.8 mW, of which the engines 263.1 mW
+wire length                     762,334 um
+DRC, router violations          0, 0
+mutants, control mutants        100%, 95.0%
+==============================  ==========================================
+
+The failing checks are given in the next table.
 
 ==========  ==============================================================
 check       failing items

@@ -127,6 +127,6 @@ was written.
      - -0.13
      - -68.1 (FF)
      - 0
-     - 0 (router)
-     - see record
+     - 0
+     - 3,131
      - 2026-12-20-top-signoff.rst

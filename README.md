@@ -20,9 +20,11 @@ buffers in grey (R-10, `runs/2026-12-20-top-signoff.rst`).
 ## Targets and results
 
 The design is **not signed off**. The engine partition is signed off
-(`SIGNOFF PASS lsd_engine`, R-08). The top is routed to GDS with the eight
-engines as hardened blocks, and its sign-off fails on slack, slew, port
-skew and IR drop (R-10); every miss stands in `signoff/pending`. The RTL is
+(`SIGNOFF PASS lsd_engine`, 27 checks, R-08). The top is routed to GDS with
+the eight engines as hardened blocks, with 0 router and 0 DRC violations and
+LVS passed, and its sign-off ended `SIGNOFF FAIL lsd_top: 25 passed; failed:
+ir, slack, clocks, electrical` (R-10). Every miss stands in
+`signoff/pending`, whose top rows were written while that run went on. The RTL is
 frozen at 25c0256. The next table gives the specification's targets against
 what was measured, with the run and commit of each.
 
@@ -37,20 +39,20 @@ what was measured, with the run and commit of each.
 | output latency | at most 320, constant | 320 for every vector (max = min) | bench `test=workload`, 65670db |
 | bank access | 7 cycles, every engine | 7 (assertions, unit tests, `checks/bank_latency.sh`) | R-08 |
 | cells per engine | about 28,000 | 44,838 at synthesis, 57,184 routed | R-08 |
-| cells at the top | about 12,000 | see R-10 | R-10 |
+| cells at the top | about 12,000 | 8,460 at synthesis, 20,751 placed (8,455 logic, 3,466 flip-flops); 345,903 in the assembly | R-10 |
 | engine outline | fixed at freeze | die 123.66 x 195.21 um, core 119.34 x 190.89 um | R-08 |
 | engine utilization | 53% | 52.46% placed, 57.29% routed (own check, band 50% to 56%) | R-05, R-08 |
-| top outline | about 4:3 | die 564.192 x 426.060 um (1.324), core inset 0.54 um | R-10 |
+| top outline | about 4:3 | die 564.192 x 426.060 um (1.324), core 563.112 x 424.980 um | R-10 |
 | channels between engines | at most 12 um | 11.88 um widest | R-10 |
 | clock skew, engine | port registers within 5% of the period | 23.1 ps port skew, 56.1 ps skew, 311 ps insertion at SS | R-08 |
 | clock balance, top | registers on both sides of a bank port together | top registers 830 to 857 ps, engines 832 to 848 ps at SS after the tree; port skew 80.7 ps after routing (limit 62.5 ps) | R-10 |
-| routing | no violation | engine 0, top 0 router violations | R-08, R-10 |
+| routing and DRC | no violation | engine and top: 0 router violations, 0 DRC violations, LVS passed | R-08, R-10 |
 | SLVT share | at most 32% per level | 0% at both levels (LVT flow) | R-08, R-10 |
 | layers | engine M1-M6, top M7, M8-M9 power | engine up to M6, top signal up to M7 (own check) | R-08, R-10 |
-| static IR drop | 0.8% engine, 2.2% top | engine 0.24%; top 16.0% VDD, 6.8% VSS | R-08, R-10 |
-| mutants | 85% of 30, 70% of 20 in control | engine 86.7% and 85.0%; top 30/30 and 19/20 | R-08; b8ab85e |
+| static IR drop | 0.8% engine, 2.2% top | engine 0.24%; top 16.0% VDD, 6.8% VSS (279.8 mW, of which the engines 263.1 mW) | R-08, R-10 |
+| mutants | 85% of 30, 70% of 20 in control | engine 86.7% and 85.0%; top 100% and 95.0% | R-08, R-10 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | R-08, R-10 |
-| sign-off | SIGNOFF PASS at both levels | engine PASS (27 checks); top FAIL (slack, electrical, clocks, ir) | R-08, R-10 |
+| sign-off | SIGNOFF PASS at both levels | engine PASS (27 checks); top FAIL, 25 passed (slack, electrical, clocks, ir fail) | R-08, R-10 |
 
 Figures that rest on the SRAM's typical-only Liberty (every path through an
 SRAM) are estimates.
