@@ -66,8 +66,10 @@ of them in the DRC deck over 491 windows, and ended::
 It passed lock, size, structure, placement, design, equiv, crossings, grid,
 parasitics, macros, corners, bench, rtl, exceptions, constrained, power, sdc,
 coverage, gatesim, routing, lvs, mutants, drc, levels and goals. The rows of
-``signoff/pending`` for the top were written while the run went on. The main
-figures are given in the next table.
+``signoff/pending`` for the top were written while the run went on. A second
+run of the four failing checks alone (``--only slack,clocks,electrical,ir``)
+with the committed list marked each of them OPEN, with the same figures. The
+main figures are given in the next table.
 
 ==============================  ==========================================
 figure                          value

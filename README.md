@@ -24,7 +24,8 @@ The design is **not signed off**. The engine partition is signed off
 the eight engines as hardened blocks, with 0 router and 0 DRC violations and
 LVS passed, and its sign-off ended `SIGNOFF FAIL lsd_top: 25 passed; failed:
 ir, slack, clocks, electrical` (R-10). Every miss stands in
-`signoff/pending`, whose top rows were written while that run went on. The RTL is
+`signoff/pending`, whose top rows were written while that run went on; a
+second run of those four checks alone marked each of them OPEN. The RTL is
 frozen at 25c0256. The next table gives the specification's targets against
 what was measured, with the run and commit of each.
 
