@@ -111,21 +111,27 @@ $(ENGINE_DIR)/place_check.stamp: $(ENGINE_DIR)/place.stamp flow/check_place.tcl 
 place-check:
 	@$(call place_check,$(PLACE_CHECK_ODB),$(PLACE_CHECK_SDC),$(PLACE_CHECK_LIBS),$(PLACE_CHECK_GRID),$(PLACE_CHECK_LOG))
 
-# Timing and abstract views for the top, one corner a session
-VIEW_ODB    ?= 3_place.odb
+# Timing and abstract views for the top, one corner a session, as a
+# content-stamped stage. Once the engine is routed they come from its final
+# database with the extracted parasitics and the built tree, else from the
+# placed engine with estimated wires and ideal clocks. The views of both
+# kinds share their names, so the stamp's list of inputs, which names the
+# database, decides which kind the folder holds.
+VIEW_ODB    ?= $(if $(wildcard $(ENGINE_DIR)/6_final.odb),6_final.odb,3_place.odb)
 VIEW_DIR    := $(ENGINE_DIR)/views
-VIEW_INPUTS := $(ENGINE_DIR)/$(VIEW_ODB) $(VIEWS) $(ENGINE_SDC) flow/engine_views.tcl
+VIEW_SPEF    = $(if $(filter 6_final.odb,$(VIEW_ODB)),$(ENGINE_DIR)/6_final.spef)
+VIEW_FILES  := $(foreach corner,SS TT FF,$(VIEW_DIR)/lsd_engine_$(corner).lib $(VIEW_DIR)/lsd_engine_$(corner).port_clock) \
+               $(VIEW_DIR)/lsd_engine.lef
 
-$(VIEW_DIR)/lsd_engine_%.lib: $(VIEW_INPUTS)
-	@mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_ODB=$(VIEW_ODB) $(OPENROAD) flow/engine_views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
-	    || { tail -n 30 $(VIEW_DIR)/views_$*.log; exit 1; }
-	@$(call sdc_names_found,$(VIEW_DIR)/views_$*.log) || { rm -f $@; exit 1; }
+# The fast corner's clock file is written last
+$(eval $(call stage,views,$(ENGINE_DIR)/$(VIEW_ODB) $(VIEW_SPEF) $(VIEWS) $(ENGINE_SDC) flow/engine_views.tcl,views/lsd_engine_FF.port_clock,\
+	for corner in SS TT FF; do \
+	    VIEW_CORNER=$$$$corner VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEW_SPEF) $(OPENROAD) flow/engine_views.tcl || exit 1; \
+	done))
 
-$(VIEW_DIR)/lsd_engine.lef: $(VIEW_DIR)/lsd_engine_SS.lib
+$(filter-out $(VIEW_DIR)/lsd_engine_FF.port_clock,$(VIEW_FILES)): $(ENGINE_DIR)/views.stamp ;
 
-engine-views: $(VIEW_DIR)/lsd_engine_SS.lib $(VIEW_DIR)/lsd_engine_TT.lib $(VIEW_DIR)/lsd_engine_FF.lib \
-              $(VIEW_DIR)/lsd_engine.lef
+engine-views: $(ENGINE_DIR)/views.stamp
 
 # Floorplan and scan checks of the placed engine, run on every call
 CHECK_ODB ?= $(ENGINE_DIR)/3_place.odb

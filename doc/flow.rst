@@ -617,7 +617,8 @@ target                         script                         writes            
                                                                                         ``timing_shift.rpt``,
                                                                                         ``timing_MODE_paths.rpt``
 ``make engine-gds``            KLayout, ``def2stream.py``     ``6_final.gds``           ``gds.log``
-``make engine-routed-views``   ``flow/engine_views.tcl``      ``views/*.lib``,          ``views/views_*.log``
+``make engine-routed-views``   ``flow/engine_views.tcl``      ``views/*.lib``,          ``views.log``
+                                                              ``views/*.port_clock``,
                                                               ``views/lsd_engine.lef``
 ============================== ============================== ========================= ==========================
 
@@ -671,7 +672,13 @@ is clocked with the registers around it. In a first trial the SRAM pin was put
 on the leaf net itself, and its 25 fF made the registers on that leaf late
 enough to need hold buffers at the bank port. The tree builder's dummy loads
 are ``CKINVDC`` cells, which it finds in no LEF while two corners are loaded
-(CTS-0118), so it runs without them.
+(CTS-0118), so it runs without them. The tree's nets get no double-spacing
+rule (``-apply_ndr none``). In R-11 the tree builder's rule on its 168 root
+nets stalled the ECO's router: read back from the routed database, their
+pin-access wires beside the M1 and M2 rails broke the rule though they met
+the layers' own spacing (467 violations; with the rule taken off the nets
+and their wires routed again, 246 shorts and end-of-line spacings on M4 and
+M5, unchanged over two passes of the stock schedule).
 
 After the tree the SDC is read again with ``::clock_tree_built`` set, which
 propagates the clock and counts the port delays from the register nearest to
@@ -722,7 +729,8 @@ changed or whose cells were added, resized or moved lose their wires. The
 detailed router then makes one pass over the block, in which only nets
 without wires are routed, and repair passes after it. Where it stops on a
 pin without an access point (DRT-1231), the wires of that pin's net are
-removed and it runs again, at most three times. The stage writes
+removed and it runs again, at most three times. With no net changed the
+router does not run. The stage writes
 ``5_2_eco.odb``, extracts it again for ``eco_summary.rpt`` and fails on a
 router violation or an unrouted net. The final stage reads its database.
 On the run of record of R-08 the former stage added 223 hold buffers and
@@ -759,14 +767,27 @@ OpenSTA passes no clock edge through the clock gates, so the gated registers
 are not timed in that report.
 
 ``make engine-routed-views`` writes the top's timing views and abstract from
-the final database. ``flow/engine_views.tcl`` estimates wires from placement
-and reads the SDC with the clock ideal, so a run-time wrapper sets
-``::clock_tree_built`` and reads the extracted SPEF in place of the estimate.
-The views then carry the engine's clock insertion delay, one corner a
-session and without the input driver. The parasitics are read before the
-SDC, because its port delays count from the mean clock arrival at the time
-it is read. Read the other way round, the output arcs came out 21 to 39 ps
-early at SS.
+the final database. The views are a content-stamped stage (``views``) like
+the others: once ``6_final.odb`` exists they come from it, with
+``::clock_tree_built`` set and the extracted SPEF read, and otherwise from
+the placed database with wires estimated and the clock ideal. The stamp
+lists the database, so the folder's views follow the database they were
+written from; before, a date rule wrote placed views over the routed ones
+whenever a script was newer. ``make engine-routed-views`` runs the stage
+in a make of its own with ``VIEW_ODB=6_final.odb``, because a make that
+started before the engine was routed has chosen the placed database. The
+views carry the engine's clock insertion delay, one corner a session and
+without the input driver. The parasitics are read before the SDC, because
+its port delays count from the mean clock arrival at the time it is read.
+Read the other way round, the output arcs came out 21 to 39 ps early at SS.
+
+For each corner the stage also writes ``lsd_engine_CORNER.port_clock``:
+the number of registers and their mean, least and largest clock arrival
+from the ``clk`` pin, for the registers that capture from the bank port's
+inputs (``request``) and those that launch into ``bank_rd_data``
+(``return``), taken midway between early and late as the bank-port window
+check takes them. The top's clock ECO aims its register groups at these.
+With ideal clocks the arrivals are written as 0.
 
 Power grid and static drop
 --------------------------
@@ -981,8 +1002,5 @@ The items below are not met or were not checked by these stages.
 #. In shift mode the flow's reports leave the gated registers untimed, since
    OpenSTA passes no clock edge through a clock gate whose test enable is
    held at 1. Sign-off times them.
-#. ``flow/engine_views.tcl`` reads the SDC with ideal clocks and estimates
-   wires from placement. ``make engine-routed-views`` wraps it for the routed
-   engine until the script itself reads the SPEF and marks the tree as built.
 #. The route stage's check that fails on router violations was seen to count
    a violation only on a hand-made report line, not on a routed block.

@@ -247,27 +247,51 @@ finds every top register that launches into an engine's bank or reset
 inputs (request side) or captures from its ``bank_rd_data`` (return side)
 from the timing graph, and puts each in the group of that engine's column.
 The response register captures from both engines of the east column and
-forms the group ``return_3``. Every other register and the configuration
-clock gate join an ``other`` group of the nearest column. The clock pin's
-net then drives a run of BUFx16f SLVT repeaters at most 60 um apart along
-the spine to its centre, which splits west and east and again to the four
-column taps at the engines' clock pins. Each tap drives one BUFx12 driver
-per engine pin and one root buffer per group. ``clock_tree_synthesis
--clk_nets`` builds a tree below each group root and below the clock gate,
-with BUFx12 SLVT buffers, sink clusters of 12 within 30 um and the clock
-wires estimated on M5. The trunk is not rebuilt.
+belongs to the groups ``return_*_3``. Every other register and the
+configuration clock gate join an ``other`` group of the nearest column.
+Each group is then split by the region its registers lie in: a channel
+between engine columns (``k0`` at the west edge to ``k4`` at the east
+edge, with ``n``, ``s`` or ``m`` for its north half, south half or the
+spine's mouth), or the spine (``m``), the north strip (``n``) or the south
+strip (``s``) under one column. The region goes between side and column,
+as in ``return_north_k2n_2``, so that no tree has registers on both sides
+of an engine.
+
+The clock pin's net drives a run of BUFx16f SLVT repeaters at most 60 um
+apart along the spine to its centre, which splits west and east and again
+to the four column taps at the engines' clock pins. Each tap drives one
+BUFx12 driver per engine pin and one root buffer per group on the spine,
+at the group's mean x within a column's half width and its channel of the
+tap. A group in a strip or in a channel's far half has its root at the
+nearest channel's mouth and a run of BUFx12 SLVT repeaters at most 60 um
+apart up that channel to its registers' mean y. ``clock_tree_synthesis
+-clk_nets`` builds a tree below each group's last buffer and below the
+clock gate, with BUFx12 SLVT buffers, sink clusters of 12 within 30 um and
+the clock wires estimated on M5. The trunk is not rebuilt.
 
 ``top/clock_groups.tcl`` then pads each engine driver and each group root at
-its tap. The engines of a column are delayed as far as their latest
-unpadded group needs, all engines are aligned, and each group is padded
-or unpadded, in rounds, until its mean arrival (the mean of SS and FF) is
-10 ps after its column's engine registers (request side), 10 ps before
-them (return side) or with them (other groups). The request side's pads
-are BUFx12 SLVT and the return side's BUFx4 LVT, because the return trees
-run out to the strips on long wires whose delay does not scale between
-corners. The buffer next to each key's loads is finally sized among eleven
-buffers of its flavour for the least error. The specification's Clocking
-section gives the reason for the flavours.
+its tap. It reads the engine's mean clock arrival from its ``clk`` pin at
+the bank port's input registers (request side) and output registers
+(return side), which the engine's views stage writes for each corner
+beside its Liberty views (``lsd_engine_SS.port_clock``,
+``lsd_engine_FF.port_clock``). The engines of a column are delayed as far
+as their latest unpadded group needs, all engines are aligned, and each
+group is padded or unpadded, in rounds, until its mean arrival (the mean
+of SS and FF) is 10 ps after its column's engine input registers (request
+side), 10 ps before the engine output registers (return side) or midway
+between the two (other groups). The request side's pads are BUFx12 SLVT
+and the return side's BUFx4 LVT. The two buffers next to each group's
+loads are finally sized among the SLVT and LVT buffers for the least of
+the larger corner's error from the window's middle, and each engine's
+driver among its own flavour for the least error of its mean. Timing is
+brought up to date before each arrival is read; without that, the trim
+read the same arrival for every size and changed nothing (runs of R-11
+and before). The specification's Clocking section gives the reason for
+the flavours and the repeater runs.
+
+The resizer's ``repair_design`` then runs once before the re-ordering of
+the chains: placed after it alone, it stopped with signal 11 on a tree
+with repeater runs, twice alike.
 
 The chains are then re-ordered by clock leaf with ``flow/scan_reorder.tcl``,
 as in the engine, keeping their ports, members and end flops.

@@ -456,8 +456,13 @@ runs along the spine to its centre and splits twice, so that the four
 column taps, one at the clock pin of each engine column, lie at equal wire
 length from the pin. Each tap drives the clock pins of its column's two
 engines, each through a driver of its own, and the roots of the top's
-register groups that exchange data with those engines. A tree is built
-below each group root. The groups are given in the next table.
+register groups that exchange data with those engines. The groups are
+given in the next table. Each is split by the region its registers lie
+in (a channel's north or south half or its mouth at the spine, the spine,
+or an outer strip under one column), so that no tree has registers on
+both sides of an engine. A group in an outer strip or in a channel's far
+half is fed by a run of repeaters up the channel from its root on the
+spine. A tree is built below each group's last buffer.
 
 =====================  ====================================================
 group                  registers
@@ -475,25 +480,33 @@ The engine's port budgets assume data that changes no earlier than the
 engine's own mean register clock (minimum input delay 0), and the top's
 paths to and from the engines are short. The windows at each bank port are
 therefore one-sided. The request-side groups are clocked 0 to 20 ps after
-the engine's port registers and the return-side groups 0 to 20 ps before
-them, at SS and at FF. Each engine pin and group root is padded at its tap
-with delay buffers, and the buffer next to its loads is sized, until its
-mean arrival lies in its window.
+the engine's input registers at the bank port and the return-side groups
+0 to 20 ps before the engine's output registers, at SS and at FF. Each
+engine pin and group root is padded at its tap with delay buffers, and the
+buffers next to its loads are sized, until its mean arrival lies in the
+middle of its window.
 
-The engine's insertion delay is 297.5 ps at SS and 199.3 ps at FF (its
-routed timing view), a ratio of 1.49 between the corners. The top's path
-from a tap to a group's registers must match it at both corners, so it is
-built of cells whose delay scales alike. LVT clock buffers scale 1.65 to
-1.76 times from FF to SS and left the request groups about 30 ps later at
-SS than at FF, wider than the window. SLVT buffers scale 1.54 times and
-are used for the trunk, the trees and the request-side pads. The return
-side's trees run out to the strips on long wires, whose delay does not
-scale, so their pads are LVT.
+The reference is the engine's mean clock arrival at those registers, from
+its clock pin, which the engine's views stage measures on the routed engine
+in a session per corner. On the engine of R-08 it is 265.5 ps (input
+registers) and 259.1 ps (output registers) at SS, 169.8 ps and 164.3 ps at
+FF, about 30 ps below the insertion delay of its timing view
+(``max_clock_tree_path``, 297.5 ps and 199.3 ps), which is the latest
+register. A ratio of about 1.56 between the corners follows. The top's
+path from a tap to a group's registers must match it at both corners, so
+it is built of cells whose delay scales alike. LVT clock buffers scale
+1.65 to 1.76 times from FF to SS and SLVT buffers 1.54 times; SLVT is used
+for the trunk, the trees and the request-side pads, LVT for the return
+side's pads. Wires do not scale: where the tree builder reached an outer
+strip on long wires, the group came 30 to 45 ps early at SS against 0 to
+20 ps late at FF, so such groups get repeater runs, whose delay is mostly
+the cells'. The two buffers next to a group's loads may take either
+flavour, for the least error at the worse corner.
 
 The top's insertion delay at a register is the trunk's delay to the tap
-plus the engine's insertion, because the group trees and pads make up the
-engine's insertion on the top's side. With a trunk of about 355 ps at SS,
-the target is about 650 ps at SS and 450 ps at FF.
+plus the engine's arrival at its port registers, because the group trees
+and pads make up the engine's arrival on the top's side. With a trunk of
+about 340 ps at SS, the target is about 600 ps at SS and 410 ps at FF.
 
 The trunk, the taps and the pads are routed with double spacing on M4 to
 M7. The windows are closed again on extracted parasitics by a clock ECO at

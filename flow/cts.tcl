@@ -43,7 +43,12 @@ foreach sram [macro_insts] {
 set clock_buffer BUFx12_ASAP7_75t_L
 
 # The dummy loads that balance the tree are CKINVDC cells, which the tree
-# builder finds in no LEF with both corners loaded (CTS-0118)
+# builder finds in no LEF with both corners loaded (CTS-0118). The tree's
+# nets get no double-spacing rule: read back from the routed database, the
+# root nets' pin-access wires beside the M1 and M2 rails broke that rule,
+# and the ECO's router stalled on them at 467 and then, with those nets
+# routed again, at 246 violations (R-11, runs/2026-12-21-engine-eco.rst).
+# Sign-off holds such nets to the layers' own spacing.
 clock_tree_synthesis \
     -root_buf              $clock_buffer \
     -buf_list              $clock_buffer \
@@ -51,6 +56,7 @@ clock_tree_synthesis \
     -sink_clustering_size 12 \
     -sink_clustering_max_diameter 30 \
     -dont_use_dummy_load \
+    -apply_ndr             none \
     -repair_clock_nets
 
 # Nets of the ungated tree that drive register clock pins, as

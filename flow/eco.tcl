@@ -258,22 +258,29 @@ proc route_changed_nets {} {
 # The router can stop on a pin of a net that kept its wires but lost its
 # access point (DRT-1231). That net's wires are then removed and the
 # router runs once more.
-set attempt 1
-while {[catch {tee -file $out_dir/eco_route.log route_changed_nets} message]} {
-    set log [open $out_dir/eco_route.log]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-    close $log
-    if {$attempt >= 3 || ![llength $pins]} {
-        error "eco: detailed routing failed: $message"
-    }
-    foreach {match pin} $pins {
-        set net [[$block findITerm $pin] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+# A report of an earlier run must not count for this one
+file delete -force $out_dir/eco_drc.rpt
+
+# With no net changed, the routed wires stand and the router is not run
+set attempt 0
+if {[dict size $reroute]} {
+    set attempt 1
+    while {[catch {tee -file $out_dir/eco_route.log route_changed_nets} message]} {
+        set log [open $out_dir/eco_route.log]
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+        close $log
+        if {$attempt >= 3 || ![llength $pins]} {
+            error "eco: detailed routing failed: $message"
         }
-        puts "eco: wires of [$net getName] removed for $pin"
+        foreach {match pin} $pins {
+            set net [[$block findITerm $pin] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "eco: wires of [$net getName] removed for $pin"
+        }
+        incr attempt
     }
-    incr attempt
 }
 lappend summary_lines [format "%-36s %10d" route_attempts $attempt]
 

@@ -77,22 +77,10 @@ engine-gds: $(ENGINE_DIR)/6_final.gds
 # Timing views of the routed engine
 # ----------------------------------------------------------------------
 
-# engine_views.tcl reads the SDC with ideal clocks and estimates the wires
-# from placement. For the routed engine a run-time wrapper marks the tree
-# as built and reads the extracted SPEF in place of the estimate, so that
-# the views for the top carry the engine's clock insertion delay.
-engine-routed-views: $(VIEW_DIR)/routed.stamp
-
-$(VIEW_DIR)/routed.stamp: $(ENGINE_DIR)/6_final.odb $(VIEWS) $(ENGINE_SDC) flow/engine_views.tcl
-	@mkdir -p $(VIEW_DIR)
-	@printf '%s\n' 'set ::clock_tree_built 1' \
-	    'proc estimate_parasitics {args} { read_spef $$::out_dir/6_final.spef }' \
-	    'source $$::env(FLOW_DIR)/engine_views.tcl' > $(VIEW_DIR)/routed_views.tcl
-	for corner in SS TT FF; do \
-	    VIEW_CORNER=$$corner VIEW_ODB=6_final.odb $(OPENROAD) $(VIEW_DIR)/routed_views.tcl \
-	        > $(VIEW_DIR)/views_$$corner.log 2>&1 || { tail -n 30 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
-	    $(call sdc_names_found,$(VIEW_DIR)/views_$$corner.log) || exit 1; \
-	done
-	@touch $@
+# The views stage (Makefile) takes the final database once it exists. A
+# make that started before the engine was routed has chosen the placed one,
+# so the routed views are made by a make of their own.
+engine-routed-views: engine-final
+	$(MAKE) --no-print-directory engine-views VIEW_ODB=6_final.odb
 
 engine-back: engine-gds engine-timing

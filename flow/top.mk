@@ -24,8 +24,11 @@ ENGINE_LEF      ?= $(ENGINE_VIEWS)/lsd_engine.lef
 ENGINE_LIB_SLOW ?= $(ENGINE_VIEWS)/lsd_engine_SS.lib
 ENGINE_LIB_FAST ?= $(ENGINE_VIEWS)/lsd_engine_FF.lib
 ENGINE_LIB_TYPICAL ?= $(ENGINE_VIEWS)/lsd_engine_TT.lib
+# Clock arrival at the engine's bank-port registers, beside each Liberty view
+ENGINE_PORT_SLOW = $(ENGINE_LIB_SLOW:.lib=.port_clock)
+ENGINE_PORT_FAST = $(ENGINE_LIB_FAST:.lib=.port_clock)
 
-TOP_THREADS     ?= 4
+TOP_THREADS     ?= 8
 TOP_ENV          = TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(BUILD_DIR) \
                    FLOW_DIR=$(FLOW_DIR) TOP_F=$(TOP_F) \
                    TOP_SDC_FUNC=$(TOP_SDC_FUNC) TOP_SDC_SHIFT=$(TOP_SDC_SHIFT) \
@@ -38,7 +41,8 @@ TOP_OPENROAD     = $(TOP_ENV) openroad -exit -no_init -threads $(TOP_THREADS)
 TOP_SETTINGS    := $(FLOW_DIR)/top.tcl $(FLOW_DIR)/engine.tcl
 
 # Every stage lists the engine's views, so that new views alone rerun it
-TOP_ENGINE      := $(ENGINE_LEF) $(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST) $(ENGINE_LIB_TYPICAL)
+TOP_ENGINE      := $(ENGINE_LEF) $(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST) $(ENGINE_LIB_TYPICAL) \
+                   $(ENGINE_PORT_SLOW) $(ENGINE_PORT_FAST)
 TOP_LEFS         = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(abspath $(ENGINE_LEF))
 
 .PHONY: top top-sources top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-gds \

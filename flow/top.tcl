@@ -31,6 +31,9 @@ set engine_lef          $::env(ENGINE_LEF)
 set engine_lib_slow     $::env(ENGINE_LIB_SLOW)
 set engine_lib_fast     $::env(ENGINE_LIB_FAST)
 set engine_lib_typical  $::env(ENGINE_LIB_TYPICAL)
+# Clock arrival at the engine's bank-port registers (flow/engine_views.tcl)
+set engine_port_slow    [file rootname $engine_lib_slow].port_clock
+set engine_port_fast    [file rootname $engine_lib_fast].port_clock
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -188,8 +191,9 @@ set clock_pad_rounds       8
 set clock_pad_buffer       BUFx12_ASAP7_75t_SL
 set clock_pad_buffer_return BUFx4_ASAP7_75t_L
 
-# The pad next to each load is then sized among these for the last few ps
+# The pads next to each load are then sized among these for the last few ps
 set clock_trim_tolerance   2
+set clock_trim_pads        2
 set clock_trim_buffers     {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
                             BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
                             BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}

@@ -7,8 +7,11 @@
 # by the ECO on extracted ones (clock_groups_parasitics names the command
 # that updates them). Each engine clock pin and each group root is padded
 # with delay buffers at its tap, so that the request-side groups are
-# clocked clock_window_offset after the engines' registers and the
-# return-side groups as much before. Pads are also taken out where a
+# clocked clock_window_offset after the engines' input registers at the
+# bank port and the return-side groups as much before the engines' output
+# registers. The engines' own arrivals at those registers, from their clk
+# pin, come from the files that the engine's views stage writes beside its
+# Liberty views (flow/engine_views.tcl). Pads are also taken out where a
 # group or engine came out late.
 
 set block [ord::get_db_block]
@@ -19,14 +22,38 @@ if {![info exists clock_groups_legalize]} {
     set clock_groups_legalize detailed_placement
 }
 
-proc engine_insertion_ps {corner} {
-    set lib [expr {$corner eq "SS" ? $::engine_lib_slow : $::engine_lib_fast}]
-    set text [read [open $lib]]
-    if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-              $text -> rise]} {
-        error "no max_clock_tree_path for clk in $lib"
+# Mean arrival in ps from the engine's clk pin at its bank-port registers
+# of one side
+proc engine_port_ps {corner side} {
+    set file [expr {$corner eq "SS" ? $::engine_port_slow : $::engine_port_fast}]
+    if {![file exists $file]} {
+        error "clock_groups: $file not found"
     }
-    return $rise
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line "^$side\\s+\\d+\\s+(-?\[0-9.\]+)\\s" $text -> mean]} {
+        error "clock_groups: no $side line in $file"
+    }
+    return $mean
+}
+
+# Side of the bank port that a group's window refers to. The other
+# groups, which exchange no data with an engine, are aimed midway.
+proc key_side {key} {
+    if {[string match request_* $key]} {
+        return request
+    }
+    if {[string match return_* $key]} {
+        return return
+    }
+    return other
+}
+
+# Arrival in ps from the engine pin at the registers of a group's side,
+# at SS and FF
+proc port_latency {key} {
+    return [dict get $::engine_port [key_side $key]]
 }
 
 proc driver_of {net} {
@@ -77,10 +104,14 @@ proc pin_arrival {pin_name corner} {
     return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]]
 }
 
-# Mean arrival at SS and FF of one engine's registers or one group
+# Mean arrival at SS and FF of one engine's clock pin or one group. The
+# path iterator reads the arrivals as last timed, so timing is brought up
+# to date first: without it, the trim below read the same arrival for
+# every size and left each pad as it was.
 proc key_arrival {key} {
+    sta::worst_slack_cmd max
     if {[string match u_engine_* $key]} {
-        return [lmap corner {SS FF} {expr {[pin_arrival $key/clk $corner] + $::engine_insertion($corner)}}]
+        return [lmap corner {SS FF} {pin_arrival $key/clk $corner}]
     }
     set pins [group_pins [$::block findInst clk_group_$key]]
     set sums {0.0 0.0}
@@ -113,13 +144,13 @@ proc weighted {times weights} {
     return [expr {[lindex $weights 0] * [lindex $times 0] + [lindex $weights 1] * [lindex $times 1]}]
 }
 
-# Mean arrival at SS and FF of each engine's registers and of each group
+# Arrival at SS and FF of each engine's clock pin and mean arrival of each
+# group
 proc window_arrivals {} {
     set times [clock_times]
     set arrivals {}
     foreach engine [concat $::north_engines $::south_engines] {
-        dict set arrivals $engine [lmap corner {SS FF} \
-            {expr {[pin_arrival $engine/clk $corner] + $::engine_insertion($corner)}}]
+        dict set arrivals $engine [lmap corner {SS FF} {pin_arrival $engine/clk $corner}]
     }
     foreach root [$::block getInsts] {
         if {![string match clk_group_* [$root getName]]} continue
@@ -216,8 +247,25 @@ proc remove_pad {key} {
 # Padding rounds
 # ----------------------------------------------------------------------
 
-foreach corner {SS FF} {
-    set engine_insertion($corner) [engine_insertion_ps $corner]
+set engine_port [dict create]
+foreach side {request return} {
+    dict set engine_port $side [lmap corner {SS FF} {engine_port_ps $corner $side}]
+}
+dict set engine_port other [lmap request [dict get $engine_port request] return [dict get $engine_port return] \
+    {expr {($request + $return) / 2.0}}]
+puts [format "clock_groups: engine port registers at %.1f/%.1f ps (request) and %.1f/%.1f ps (return) from the pin, SS/FF" \
+    {*}[dict get $engine_port request] {*}[dict get $engine_port return]]
+
+# Arrival that a key's registers are compared with: for a group, its side
+# of the bank port of its column's two engines
+proc key_reference {key arrivals corner} {
+    set engines [column_engines [column_of $key]]
+    set pins [expr {([lindex [dict get $arrivals [lindex $engines 0]] $corner] + \
+                     [lindex [dict get $arrivals [lindex $engines 1]] $corner]) / 2}]
+    if {[string match u_engine_* $key]} {
+        return $pins
+    }
+    return [expr {$pins + [lindex [port_latency $key] $corner]}]
 }
 
 proc window_report {arrivals} {
@@ -225,11 +273,10 @@ proc window_report {arrivals} {
     for {set column 0} {$column < 4} {incr column} {
         set engines [list [lindex $::north_engines $column] [lindex $::south_engines $column]]
         foreach corner {0 1} {
-            set reference [expr {([lindex [dict get $arrivals [lindex $engines 0]] $corner] + \
-                                  [lindex [dict get $arrivals [lindex $engines 1]] $corner]) / 2}]
             dict for {key times} $arrivals {
                 if {[column_of $key] != $column} continue
-                lappend lines [format "%-18s %-2s %8.1f %+8.1f" $key [lindex {SS FF} $corner] \
+                set reference [key_reference $key $arrivals $corner]
+                lappend lines [format "%-22s %-2s %8.1f %+8.1f" $key [lindex {SS FF} $corner] \
                     [lindex $times $corner] [expr {[lindex $times $corner] - $reference}]]
             }
         }
@@ -261,7 +308,8 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
         set engines [column_engines $column]
         set weights [group_weights $key]
         set reference [expr {([weighted [dict get $arrivals [lindex $engines 0]] $weights] + \
-                              [weighted [dict get $arrivals [lindex $engines 1]] $weights]) / 2}]
+                              [weighted [dict get $arrivals [lindex $engines 1]] $weights]) / 2 + \
+                             [weighted [port_latency $key] $weights]}]
         set error [expr {[weighted $times $weights] - $reference - [group_offset $key]}]
         dict set group_error $key $error
         if {![llength [pads_of $key]] && $error > [lindex $column_need $column]} {
@@ -321,23 +369,40 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
 # Trim
 # ----------------------------------------------------------------------
 
-# The buffer next to each key's loads, its first pad or else its own
-# driver, is sized for the smallest error, engines first
-proc trim_cell {key} {
+# The buffers next to each key's loads, its first pads or else its own
+# driver, are sized for the smallest error, engines first. An engine's
+# error is that of its mean over both corners; a group's is the larger of
+# its two corners' errors from the window's middle, and its pads may take
+# either flavor, LVT scaling more from FF to SS than SLVT. The top's trees
+# run on long wires, whose delay does not scale, so a group's two corners
+# drift apart by 10 to 30 ps (return side) against the engines', which one
+# mean cannot take up.
+proc trim_cells {key} {
     set pads [pads_of $key]
     if {[llength $pads]} {
-        return [lindex $pads 0]
+        return [lrange $pads 0 [expr {$::clock_trim_pads - 1}]]
     }
     set head [sta::sta_to_db_pin [get_pins [pad_head $key]]]
-    return [$head getInst]
+    return [list [$head getInst]]
 }
 
 proc key_error {key reference} {
     set times [key_arrival $key]
     if {[string match u_engine_* $key]} {
-        return [expr {[combined $times] - $reference}]
+        return [expr {abs([combined $times] - [lindex $reference 0])}]
     }
-    return [expr {[weighted $times [group_weights $key]] - $reference - [group_offset $key]}]
+    set worst 0.0
+    foreach time $times target $reference {
+        set worst [expr {max($worst, abs($time - $target - [group_offset $key]))}]
+    }
+    return $worst
+}
+
+proc trim_masters {key} {
+    if {[string match u_engine_* $key]} {
+        return [lindex [pad_masters $key] 1]
+    }
+    return [lsort -unique [concat $::clock_trim_buffers $::clock_trim_buffers_return]]
 }
 
 set arrivals [window_arrivals]
@@ -350,26 +415,26 @@ set keys [concat $north_engines $south_engines [lsort [lmap root [lsearch -all -
     [lmap inst [$block getInsts] {$inst getName}] clk_group_*] {string range $root 10 end}]]]
 foreach key $keys {
     if {[string match u_engine_* $key]} {
-        set reference $engine_reference
+        set reference [list $engine_reference $engine_reference]
     } else {
         set engines [column_engines [column_of $key]]
-        set weights [group_weights $key]
-        set reference [expr {([weighted [key_arrival [lindex $engines 0]] $weights] + \
-                              [weighted [key_arrival [lindex $engines 1]] $weights]) / 2}]
+        set reference [lmap engine0 [key_arrival [lindex $engines 0]] engine1 [key_arrival [lindex $engines 1]] \
+                           port [port_latency $key] {expr {($engine0 + $engine1) / 2 + $port}}]
     }
-    set cell [trim_cell $key]
-    set best_master [[$cell getMaster] getName]
     set best_error [key_error $key $reference]
-    if {abs($best_error) <= $clock_trim_tolerance} continue
-    foreach master [lindex [pad_masters $key] 1] {
-        replace_cell [$cell getName] $master
-        set error [key_error $key $reference]
-        if {abs($error) < abs($best_error)} {
-            set best_master $master
-            set best_error $error
+    if {$best_error <= $clock_trim_tolerance} continue
+    foreach cell [trim_cells $key] {
+        set best_master [[$cell getMaster] getName]
+        foreach master [trim_masters $key] {
+            replace_cell [$cell getName] $master
+            set error [key_error $key $reference]
+            if {$error < $best_error} {
+                set best_master $master
+                set best_error $error
+            }
         }
+        replace_cell [$cell getName] $best_master
     }
-    replace_cell [$cell getName] $best_master
     incr trimmed
 }
 puts "clock_groups: $trimmed keys trimmed"
@@ -382,5 +447,5 @@ if {$clock_groups_parasitics ne ""} {
 
 set arrivals [window_arrivals]
 puts "clock_groups: $pads_added pads added, $pads_removed removed"
-puts [format "%-18s %-2s %8s %8s" group corner mean_ps to_engines]
+puts [format "%-22s %-2s %8s %8s" group corner mean_ps to_port]
 puts [join [window_report $arrivals] \n]

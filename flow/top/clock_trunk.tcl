@@ -110,6 +110,78 @@ foreach iterm [$clock_net getITerms] {
     dict set group_of $name other_$nearest
 }
 
+# Each group is split by the region its registers lie in: a channel
+# between engine columns (its north or south half, or the spine's mouth),
+# or the spine or an outer strip under one column. A tree then never has
+# sinks on both sides of an engine: in R-11 one leaf of the south return
+# group of column 2 hung from a net that crossed engine 6 (slew 750 ps,
+# 270 ps late). The region goes before the column in the group's name,
+# which keeps its side first and its column last.
+set column_x {}
+foreach engine $north_engines {
+    set box [[$block findInst $engine] getBBox]
+    lappend column_x [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+}
+set north_box [[$block findInst [lindex $north_engines 0]] getBBox]
+set south_box [[$block findInst [lindex $south_engines 0]] getBBox]
+set spine_low  [expr {[$south_box yMax] / double($dbu)}]
+set spine_high [expr {[$north_box yMin] / double($dbu)}]
+
+proc region_of {x y} {
+    set channel 0
+    for {set column 0} {$column < 4} {incr column} {
+        lassign [lindex $::column_x $column] low high
+        if {$x >= $low && $x <= $high} {
+            if {$y > $::spine_high} {
+                return n$column
+            }
+            if {$y < $::spine_low} {
+                return s$column
+            }
+            return m$column
+        }
+        if {$x > $high} {
+            set channel [expr {$column + 1}]
+        }
+    }
+    if {$y > $::spine_high} {
+        return k${channel}n
+    }
+    if {$y < $::spine_low} {
+        return k${channel}s
+    }
+    return k${channel}m
+}
+
+set region_x [dict create]
+foreach iterm $sinks {
+    set name  [[$iterm getInst] getName]
+    set group [dict get $group_of $name]
+    lassign [pin_centre $iterm] x y
+    set split [regsub {_([0-9])$} $group "_[region_of $x $y]_\\1"]
+    dict set group_of $name $split
+    dict lappend region_x $split $x
+    dict lappend region_y $split $y
+}
+
+# Channel centres, west edge to east edge of the die
+set die_box [$block getDieArea]
+set channel_x [list [expr {[lindex $column_x 0 0] / 2.0}]]
+for {set column 1} {$column < 4} {incr column} {
+    lappend channel_x [expr {([lindex $column_x [expr {$column - 1}] 1] + [lindex $column_x $column 0]) / 2.0}]
+}
+lappend channel_x [expr {([lindex $column_x 3 1] + [$die_box xMax] / double($dbu)) / 2.0}]
+
+proc nearest_channel {x} {
+    set best 0
+    for {set index 1} {$index < [llength $::channel_x]} {incr index} {
+        if {abs($x - [lindex $::channel_x $index]) < abs($x - [lindex $::channel_x $best])} {
+            set best $index
+        }
+    }
+    return $best
+}
+
 set group_sizes [dict create]
 foreach iterm $sinks {
     dict incr group_sizes [dict get $group_of [[$iterm getInst] getName]]
@@ -173,19 +245,46 @@ for {set column 0} {$column < 4} {incr column} {
         set engine_net [clock_buffer_at clk_engine_[$engine getName] $clock_buffer $pin_x $driver_y $tap_net]
         [$engine findITerm clk] connect $engine_net
     }
-    set offset 0
+    # Each root sits on the spine at its registers' mean x, at most a
+    # column's half width and its channel away from the tap, so that the
+    # tap's net stays in the spine
+    #
+    # A group in an outer strip or in a channel's far half gets a run of
+    # repeaters up its channel from the spine to its registers' mean y, and
+    # its tree starts there. On the long wires that the tree builder drew
+    # instead, whose delay does not scale between corners, such groups came
+    # 30 to 45 ps early at SS against 0 to 20 ps late at FF.
+    set reach [expr {([lindex $column_x 1 0] - [lindex $column_x 0 0]) / 2.0 + 2.0}]
     foreach group [lsort [dict keys $group_sizes]] {
         if {![string match *_$column $group]} continue
-        incr offset
-        set root_net [clock_buffer_at clk_group_$group $clock_buffer [expr {$x + 2.0 * $offset}] $spine_y $tap_net]
-        lappend group_nets [$root_net getName]
+        set xs [dict get $region_x $group]
+        set ys [dict get $region_y $group]
+        set mean_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set mean_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set region [lindex [split $group _] end-1]
+        set far [expr {[regexp {^[ns][0-9]$} $region] || [regexp {^k[0-9][ns]$} $region]}]
+        if {$far} {
+            set root_x [lindex $channel_x [nearest_channel $mean_x]]
+        } else {
+            set root_x [expr {min($x + $reach, max($x - $reach, $mean_x))}]
+        }
+        set root_net [clock_buffer_at clk_group_$group $clock_buffer $root_x $spine_y $tap_net]
         dict set group_root $group [$block findInst clk_group_$group]
+        if {$far} {
+            set count [expr {max(1, int(ceil(abs($mean_y - $spine_y) / $clock_trunk_spacing)))}]
+            for {set index 1} {$index <= $count} {incr index} {
+                set y [expr {$spine_y + ($mean_y - $spine_y) * $index / double($count)}]
+                set root_net [clock_buffer_at clk_rise_${group}_$index $clock_buffer $root_x $y $root_net]
+            }
+        }
+        lappend group_nets [$root_net getName]
+        dict set group_net $group $root_net
     }
 }
 
 foreach iterm $sinks {
     set group [dict get $group_of [[$iterm getInst] getName]]
-    $iterm connect [[[dict get $group_root $group] findITerm Y] getNet]
+    $iterm connect [dict get $group_net $group]
 }
 
 # Gated clocks get a tree of their own

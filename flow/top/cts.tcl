@@ -55,12 +55,13 @@ read_sdc $::env(TOP_SDC_FUNC)
 detailed_placement
 estimate_parasitics -placement
 
-# Clock arrival at the top's registers and at the engines' registers
-# (clock pin plus the view's insertion delay), per corner
+# Clock arrival at the top's registers and at the engines' bank-port
+# registers (clock pin plus the mean of the engine's request-side and
+# return-side arrivals, from clock_groups.tcl), per corner
 proc arrival_report {} {
     set lines {}
     foreach corner {SS FF} {
-        set insertion [engine_insertion_ps $corner]
+        set insertion [lindex [dict get $::engine_port other] [expr {$corner eq "SS" ? 0 : 1}]]
         set top {}
         set engines {}
         dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
@@ -78,7 +79,7 @@ proc arrival_report {} {
             lappend lines [format "%-28s %10.1f" ${kind}_arrival_mean_${corner}_ps $mean]
             lappend lines [format "%-28s %10.1f" ${kind}_arrival_max_${corner}_ps [lindex $times end]]
         }
-        lappend lines [format "%-28s %10.1f" engine_insertion_${corner}_ps $insertion]
+        lappend lines [format "%-28s %10.1f" engine_port_${corner}_ps $insertion]
     }
     return $lines
 }
@@ -92,7 +93,12 @@ set_dont_use [concat $clock_buffer $clock_trunk_buffer $clock_pad_buffer $clock_
 # ----------------------------------------------------------------------
 
 # The chains are re-ordered by clock leaf, with their ports, members and
-# end flops kept, as in the engine
+# end flops kept, as in the engine. The resizer's repair_design after the
+# re-ordering crashed (signal 11 in RepairDesign::repairDriver) on a tree
+# with repeater runs up the channels, twice alike; with a repair_design
+# between the clock edits and the re-ordering it ran through, so one
+# comes first.
+repair_design
 set scan_reorder_chains {}
 for {set chain 0} {$chain < $top_scan_chains} {incr chain} {
     set port [expr {$top_scan_first + $chain}]

@@ -47,7 +47,7 @@ foreach net [$block getNets] {
         }
     }
     if {[$net getName] eq "clk" || [string match clk_trunk_* $driver] || [string match clk_tap_* $driver] || \
-            [string match clk_group_* $driver] || [string match clk_engine_* $driver] || [string match clkpad* $driver]} {
+            [string match clk_group_* $driver] || [string match clk_rise_* $driver] || [string match clk_engine_* $driver] || [string match clkpad* $driver]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
         incr trunk_nets
     }
