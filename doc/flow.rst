@@ -726,11 +726,14 @@ margin, then hold with ``scan_en`` free, the route stage's 5 ps margin and
 the SRAM guard band, and reports setup. Cells that kept their master are
 locked while the new ones are legalized, and only the nets whose pins
 changed or whose cells were added, resized or moved lose their wires. The
-detailed router then makes one pass over the block, in which only nets
-without wires are routed, and repair passes after it. Where it stops on a
-pin without an access point (DRT-1231), the wires of that pin's net are
-removed and it runs again, at most three times. With no net changed the
-router does not run. The stage writes
+detailed router (``flow/eco_route.tcl``, shared with the top's ECO) then
+makes one pass over the block, in which only nets without wires are
+routed, and repair passes after it, which stop after seven passes without
+fewer violations. Where it stops on a pin without an access point
+(DRT-1231), the wires of that pin's net are removed and it runs again, at
+most three times. Where violations are left, the wires of the signal nets
+named in them are removed and routed again, at most twice. With no net
+changed the router does not run. The stage writes
 ``5_2_eco.odb``, extracts it again for ``eco_summary.rpt`` and fails on a
 router violation or an unrouted net. The final stage reads its database.
 On the run of record of R-08 the former stage added 223 hold buffers and

@@ -239,69 +239,8 @@ filler_placement -prefix FILL_ $fill_cells
 global_connect
 check_placement -verbose
 
-# The stock schedule runs its first three passes over the whole block. On
-# the engine the first of them, which routes only nets without wires, ran
-# as slowly as the first pass of the full route. Here one such pass routes
-# the changed nets, and the passes after it work only where violations are
-# left, so that nets away from the changes keep their wires.
-proc route_changed_nets {} {
-    detailed_route -single_step_dr -output_drc $::out_dir/eco_drc.rpt -verbose 1
-    drt::step_dr 7 0 3 8 0 8 0.95 3 1
-    for {set pass 1} {$pass <= 30 && [drt::detailed_route_num_drvs] > 0} {incr pass} {
-        set drc_cost [expr {8 << min(($pass - 1) / 7, 2)}]
-        drt::step_dr 7 [expr {-(($pass - 1) % 7)}] 8 $drc_cost 32 [expr {2 * $drc_cost}] 0.95 0 0
-    }
-    drt::step_end
-    lappend ::summary_lines [format "%-36s %10d" route_passes $pass]
-}
-
-# The router can stop on a pin of a net that kept its wires but lost its
-# access point (DRT-1231). That net's wires are then removed and the
-# router runs once more.
-# A report of an earlier run must not count for this one
-file delete -force $out_dir/eco_drc.rpt
-
-# With no net changed, the routed wires stand and the router is not run
-set attempt 0
-if {[dict size $reroute]} {
-    set attempt 1
-    while {[catch {tee -file $out_dir/eco_route.log route_changed_nets} message]} {
-        set log [open $out_dir/eco_route.log]
-        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-        close $log
-        if {$attempt >= 3 || ![llength $pins]} {
-            error "eco: detailed routing failed: $message"
-        }
-        foreach {match pin} $pins {
-            set net [[$block findITerm $pin] getNet]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            puts "eco: wires of [$net getName] removed for $pin"
-        }
-        incr attempt
-    }
-}
-lappend summary_lines [format "%-36s %10d" route_attempts $attempt]
-
-# The repair passes above once stalled at 467 violations on the engine.
-# Where any are left, the stock schedule runs on the result, which starts
-# again over the whole block with rising costs.
-proc violations_left {} {
-    if {![file exists $::out_dir/eco_drc.rpt]} {
-        return 0
-    }
-    set report [open $::out_dir/eco_drc.rpt]
-    set count [regexp -all -line {violation type} [read $report]]
-    close $report
-    return $count
-}
-set left [violations_left]
-lappend summary_lines [format "%-36s %10d" route_violations_first $left]
-if {$left} {
-    puts "eco: $left violations left, stock schedule follows"
-    detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-}
+# Detailed routing of the changed nets (flow/eco_route.tcl)
+source $::env(FLOW_DIR)/eco_route.tcl
 step_done detailed_route
 
 write_db $out_dir/5_2_eco.odb

@@ -18,7 +18,7 @@ $(eval $(call stage,cts,$(ENGINE_DIR)/3_place.odb $(BACK_INPUTS) flow/cts.tcl fl
 $(eval $(call stage,route,$(ENGINE_DIR)/4_cts.odb $(BACK_INPUTS) flow/route.tcl,5_route.odb,\
 	$(OPENROAD) flow/route.tcl))
 
-$(eval $(call stage,eco,$(ENGINE_DIR)/5_route.odb $(BACK_INPUTS) flow/eco_extract.tcl flow/eco.tcl,5_2_eco.odb,\
+$(eval $(call stage,eco,$(ENGINE_DIR)/5_route.odb $(BACK_INPUTS) flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl,5_2_eco.odb,\
 	{ $(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/eco.tcl; }))
 
 $(eval $(call stage,final,$(ENGINE_DIR)/5_2_eco.odb $(BACK_INPUTS) flow/final.tcl,6_final.odb,\

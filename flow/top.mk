@@ -99,7 +99,7 @@ $(eval $(call top_stage,cts,$(FLOW_DIR)/top/cts.tcl $(FLOW_DIR)/top/clock_trunk.
 $(eval $(call top_stage,route,$(FLOW_DIR)/top/route.tcl $(TOP_SETTINGS) $(TOP_ENGINE) $(TOP_OUT)/4_cts.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT),5_route.odb,\
 	$(TOP_OPENROAD) $(FLOW_DIR)/top/route.tcl))
 
-$(eval $(call top_stage,eco,$(FLOW_DIR)/top/eco_extract.tcl $(FLOW_DIR)/top/eco.tcl $(FLOW_DIR)/top/clock_groups.tcl $(TOP_SETTINGS) $(TOP_ENGINE) $(TOP_OUT)/5_route.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT),5_2_eco.odb,\
+$(eval $(call top_stage,eco,$(FLOW_DIR)/top/eco_extract.tcl $(FLOW_DIR)/top/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/top/clock_groups.tcl $(TOP_SETTINGS) $(TOP_ENGINE) $(TOP_OUT)/5_route.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT),5_2_eco.odb,\
 	{ $(TOP_OPENROAD) $(FLOW_DIR)/top/eco_extract.tcl && $(TOP_OPENROAD) $(FLOW_DIR)/top/eco.tcl; }))
 
 $(eval $(call top_stage,final,$(FLOW_DIR)/top/final.tcl $(TOP_SETTINGS) $(TOP_ENGINE) $(TOP_OUT)/5_2_eco.odb $(TOP_SDC_FUNC),6_final.odb,\

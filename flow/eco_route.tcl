@@ -1,0 +1,121 @@
+# ----------------------------------------------------------------------
+# eco_route.tcl
+# Detailed routing of the nets that an ECO changed
+# ----------------------------------------------------------------------
+
+# Sourced by the engine's and the top's ECO after the fill, with $block,
+# $out_dir, the dict $reroute (net name to net) of the nets whose wires
+# were removed, and ::summary_lines. It writes $out_dir/eco_drc.rpt and
+# sets eco_route_violations.
+
+# Repair passes stop after this many passes without fewer violations, and
+# the nets in the violations left are routed again up to this many times
+set eco_stall_passes  7
+set eco_ripup_rounds  2
+
+# A report of an earlier run must not count for this one
+file delete -force $out_dir/eco_drc.rpt
+
+proc eco_violations {} {
+    if {![file exists $::out_dir/eco_drc.rpt]} {
+        return 0
+    }
+    set report [open $::out_dir/eco_drc.rpt]
+    set count [regexp -all -line {violation type} [read $report]]
+    close $report
+    return $count
+}
+
+# Signal nets named in the router's report of the violations left
+proc eco_violation_nets {} {
+    set report [open $::out_dir/eco_drc.rpt]
+    set text [read $report]
+    close $report
+    set nets {}
+    foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
+        set net [$::block findNet [string map {\\ {}} $name]]
+        if {$net eq "NULL"} {
+            set net [$::block findNet $name]
+        }
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
+}
+
+# The stock schedule runs its first three passes over the whole block. On
+# the engine the first of them, which routes only nets without wires, ran
+# as slowly as the first pass of the full route. Here one such pass routes
+# the nets without wires, and the passes after it work only where
+# violations are left, so that nets away from the changes keep their
+# wires. The top's ECO of R-11 spent 28 of its 31 passes at one or two
+# violations, so the passes stop once eco_stall_passes brought none fewer.
+proc route_changed_nets {} {
+    detailed_route -single_step_dr -output_drc $::out_dir/eco_drc.rpt -verbose 1
+    drt::step_dr 7 0 3 8 0 8 0.95 3 1
+    set best  [drt::detailed_route_num_drvs]
+    set since 0
+    for {set pass 1} {$pass <= 30 && [drt::detailed_route_num_drvs] > 0 && $since < $::eco_stall_passes} {incr pass} {
+        set drc_cost [expr {8 << min(($pass - 1) / 7, 2)}]
+        drt::step_dr 7 [expr {-(($pass - 1) % 7)}] 8 $drc_cost 32 [expr {2 * $drc_cost}] 0.95 0 0
+        set now [drt::detailed_route_num_drvs]
+        if {$now < $best} {
+            set best  $now
+            set since 0
+        } else {
+            incr since
+        }
+    }
+    drt::step_end
+    lappend ::summary_lines [format "%-36s %10d" route_passes $pass]
+}
+
+# The router can stop on a pin of a net that kept its wires but lost its
+# access point (DRT-1231); that net's wires are then removed and the router
+# runs once more, at most three times. Where violations are left, the wires
+# of the signal nets in them are removed and routed again, at most
+# eco_ripup_rounds times. With no net changed the router does not run.
+set attempt 0
+set ripups  0
+if {[dict size $reroute]} {
+    set attempt 1
+    while 1 {
+        if {![catch {tee -file $out_dir/eco_route.log route_changed_nets} message]} {
+            set left [eco_violations]
+            if {!$left || $ripups >= $eco_ripup_rounds} {
+                break
+            }
+            set nets [eco_violation_nets]
+            if {![llength $nets]} {
+                break
+            }
+            foreach net $nets {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            incr ripups
+            puts "eco: $left violations left, wires of [llength $nets] nets in them removed (round $ripups)"
+            lappend ::summary_lines [format "%-36s %10d" route_violations_round_$ripups $left]
+            continue
+        }
+        set log [open $out_dir/eco_route.log]
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+        close $log
+        if {$attempt >= 3 || ![llength $pins]} {
+            error "eco: detailed routing failed: $message"
+        }
+        foreach {match pin} $pins {
+            set net [[$block findITerm $pin] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "eco: wires of [$net getName] removed for $pin"
+        }
+        incr attempt
+    }
+}
+lappend summary_lines [format "%-36s %10d" route_attempts $attempt] \
+    [format "%-36s %10d" route_ripup_rounds $ripups]
+set eco_route_violations [eco_violations]
