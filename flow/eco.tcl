@@ -205,6 +205,36 @@ foreach net [$block getNets] {
     }
 }
 
+# The nets of the cells that abut a new or resized cell in its row are
+# routed again too. Their pins can lose the access point that their wires
+# reach once a cell sits beside them, and the router then stops
+# (DRT-1231): in R-12 the stock schedule stopped so on three SE pins in
+# turn, each time in its first iteration.
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore]} continue
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbour_nets 0
+foreach inst $changed_insts {
+    set box [$inst getBBox]
+    if {![dict exists $row_cells [$box yMin]]} continue
+    foreach entry [dict get $row_cells [$box yMin]] {
+        lassign $entry low high other
+        if {$high < [$box xMin] || $low > [$box xMax] || $other eq $inst} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $reroute [$net getName]]} {
+                dict set reroute [$net getName] $net
+                incr neighbour_nets
+            }
+        }
+    }
+}
+puts "eco: $neighbour_nets nets of abutting cells routed again"
+lappend summary_lines [format "%-36s %10d" nets_of_neighbours $neighbour_nets]
+
 set destroyed 0
 dict for {name net} $reroute {
     set wire [$net getWire]
@@ -239,7 +269,13 @@ filler_placement -prefix FILL_ $fill_cells
 global_connect
 check_placement -verbose
 
-# Detailed routing of the changed nets (flow/eco_route.tcl)
+# Detailed routing of the changed nets (flow/eco_route.tcl). On the engine
+# the repair passes stalled: at 467 violations in R-11 and at 321 in R-12
+# (67 new cells; 192 shorts, most of them on M2 and M3 between the new
+# nets and their neighbours), and again after the nets in them were routed
+# anew. The router's own schedule, on R-08 with 223 new cells, ended
+# without a violation in 93 minutes, so the engine takes that.
+set eco_router stock
 source $::env(FLOW_DIR)/eco_route.tcl
 step_done detailed_route
 

@@ -8,10 +8,18 @@
 # were removed, and ::summary_lines. It writes $out_dir/eco_drc.rpt and
 # sets eco_route_violations.
 
+# The router's schedule: "passes" (one pass for the nets without wires,
+# then repair passes where violations are left) or "stock" (the router's
+# own schedule). The calling script may set it first.
+if {![info exists eco_router]} {
+    set eco_router passes
+}
+
 # Repair passes stop after this many passes without fewer violations, and
 # the nets in the violations left are routed again up to this many times
 set eco_stall_passes  7
 set eco_ripup_rounds  2
+set eco_access_attempts 10
 
 # A report of an earlier run must not count for this one
 file delete -force $out_dir/eco_drc.rpt
@@ -52,6 +60,10 @@ proc eco_violation_nets {} {
 # wires. The top's ECO of R-11 spent 28 of its 31 passes at one or two
 # violations, so the passes stop once eco_stall_passes brought none fewer.
 proc route_changed_nets {} {
+    if {$::eco_router eq "stock"} {
+        detailed_route -output_drc $::out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+        return
+    }
     detailed_route -single_step_dr -output_drc $::out_dir/eco_drc.rpt -verbose 1
     drt::step_dr 7 0 3 8 0 8 0.95 3 1
     set best  [drt::detailed_route_num_drvs]
@@ -73,7 +85,9 @@ proc route_changed_nets {} {
 
 # The router can stop on a pin of a net that kept its wires but lost its
 # access point (DRT-1231); that net's wires are then removed and the router
-# runs once more, at most three times. Where violations are left, the wires
+# runs once more, at most eco_access_attempts times. Each stop names one
+# pin: the engine's ECO of R-12 (67 new cells) met three, each an SE pin
+# beside a new cell. Where violations are left, the wires
 # of the signal nets in them are removed and routed again, at most
 # eco_ripup_rounds times. With no net changed the router does not run.
 set attempt 0
@@ -103,7 +117,7 @@ if {[dict size $reroute]} {
         set log [open $out_dir/eco_route.log]
         set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
         close $log
-        if {$attempt >= 3 || ![llength $pins]} {
+        if {$attempt >= $eco_access_attempts || ![llength $pins]} {
             error "eco: detailed routing failed: $message"
         }
         foreach {match pin} $pins {

@@ -61,3 +61,42 @@ schedule when its own passes leave violations, but that has not been seen
 to clear them. The violations lie on M2 between the supply rails and the
 tree's clock nets, which the tree builder routes at double spacing; that
 cause is not yet confirmed.
+
+Cause of the stall
+==================
+
+Two further runs of the ECO stage on the routed R-11 database
+(``5_route.odb``, 0 router violations) tested the tree's double-spacing
+rule as the cause. The tree builder gives its 168 root nets
+(``clknet_0_*``) that rule. Each run added the same 37 hold buffers.
+
+================================================  ==========================
+ECO run                                           router violations
+================================================  ==========================
+rule kept (R-11, before)                          1,295 after the first
+                                                  pass, 467 from the third
+rule taken off the 168 nets, wires kept           467 after the first pass
+                                                  (run stopped there)
+rule taken off and the 168 nets' wires removed    720, 420, 247, then 246
+                                                  in every later pass, and
+                                                  246 after two passes of
+                                                  the stock schedule
+                                                  (run stopped)
+================================================  ==========================
+
+In the first case the violations lay between the root nets' pin-access
+wires and the M1 and M2 rails, 0.027 um apart, which the layers' spacing
+allows and the doubled rule does not. The route stage had ended with 0
+violations; read back from the database, the same block gave them in the
+ECO's first pass, though only 37 nets had changed. Taking the rule off the nets alone
+left the same count, since each wire segment keeps the rule it was routed
+with. Routed again without the rule into the finished block, the root nets
+found no room: the 246 were 120 shorts and 87 end-of-line keep-outs, 72 on
+M4 and 32 on M5, most of them on ``clknet_0_*`` nets of the path and node
+stores.
+
+The engine's tree is therefore now built with ``-apply_ndr none``
+(``flow/cts.tcl``), and the engine is rebuilt from its placed database
+(R-12). Sign-off holds nets with a non-default rule to the layers' own
+spacing (its routing check says so), so the rule bought no margin that is
+checked.
