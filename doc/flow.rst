@@ -725,15 +725,19 @@ an incremental global route it repairs slew and capacitance with a 10%
 margin, then hold with ``scan_en`` free, the route stage's 5 ps margin and
 the SRAM guard band, and reports setup. Cells that kept their master are
 locked while the new ones are legalized, and only the nets whose pins
-changed or whose cells were added, resized or moved lose their wires. The
-detailed router (``flow/eco_route.tcl``, shared with the top's ECO) then
-makes one pass over the block, in which only nets without wires are
-routed, and repair passes after it, which stop after seven passes without
-fewer violations. Where it stops on a pin without an access point
-(DRT-1231), the wires of that pin's net are removed and it runs again, at
-most three times. Where violations are left, the wires of the signal nets
-named in them are removed and routed again, at most twice. With no net
-changed the router does not run. The stage writes
+changed, whose cells were added, resized or moved, or whose cells abut a
+new or resized cell in its row lose their wires. The detailed router
+(``flow/eco_route.tcl``, shared with the top's ECO) then runs its own
+schedule on the engine. The top's ECO instead makes one pass in which only
+nets without wires are routed and repair passes after it, which stop after
+seven passes without fewer violations; on the engine such passes stalled
+at 467 (R-11) and 321 (R-12) violations. Where the router stops on a pin
+without an access point (DRT-1231), the wires of that pin's net are
+removed and it runs again, at most ten times; the nets of abutting cells
+are routed again because R-12's first attempt stopped so on three SE pins
+beside new cells in turn. Where violations are left, the wires of the
+signal nets named in them are removed and routed again, at most twice.
+With no net changed the router does not run. The stage writes
 ``5_2_eco.odb``, extracts it again for ``eco_summary.rpt`` and fails on a
 router violation or an unrouted net. The final stage reads its database.
 On the run of record of R-08 the former stage added 223 hold buffers and
