@@ -235,6 +235,23 @@ foreach inst $changed_insts {
 puts "eco: $neighbour_nets nets of abutting cells routed again"
 lappend summary_lines [format "%-36s %10d" nets_of_neighbours $neighbour_nets]
 
+# On the engine every signal net is then routed again from its guides. With
+# only the changed nets and their neighbours rerouted (179 nets in R-12),
+# the router's own schedule left 705 violations after its first iteration,
+# most of them shorts and end-of-line keep-outs on M2 and M3 between nets
+# that kept their wires, and its 63 further iterations changed none of
+# them. A detailed route of the whole block from its guides took 38 minutes
+# in the route stage and ended clean.
+set all_nets 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $reroute [$net getName]]} {
+        dict set reroute [$net getName] $net
+        incr all_nets
+    }
+}
+puts "eco: $all_nets further nets routed again"
+lappend summary_lines [format "%-36s %10d" nets_routed_again_all $all_nets]
+
 set destroyed 0
 dict for {name net} $reroute {
     set wire [$net getWire]
