@@ -172,7 +172,14 @@ set top_scan_first      32
 # Clock tree
 # ----------------------------------------------------------------------
 
-set clock_buffer           BUFx12_ASAP7_75t_SL
+# The engines' trees are LVT, whose delay grows by about 1.56 from FF to
+# SS. Built of SLVT buffers, the top's group trees grew by less, so that
+# against the engines' port registers each group came 10 to 25 ps earlier
+# at SS than at FF, more than one 20 ps window holds. With LVT buffers
+# below the taps the two corners lie within 14 ps of each other at the
+# tree stage (runs/2026-12-21-clock-groups.rst). The trunk stays SLVT,
+# since the engines and the groups share it.
+set clock_buffer           BUFx12_ASAP7_75t_L
 set clock_cluster_size     12
 set clock_cluster_diameter 30
 set clock_min_layer        M4
@@ -188,7 +195,7 @@ set clock_window_offset    10
 set clock_pad_tolerance    5
 set clock_pad_step_ps      20
 set clock_pad_rounds       8
-set clock_pad_buffer       BUFx12_ASAP7_75t_SL
+set clock_pad_buffer       BUFx12_ASAP7_75t_L
 set clock_pad_buffer_return BUFx4_ASAP7_75t_L
 
 # The pads next to each load are then sized among these for the last few ps
