@@ -1,7 +1,7 @@
 ..
    ----------------------------------------------------------------------
    2026-12-21-engine-eco.rst
-   Engine with chains re-ordered by leaf, route and ECO (R-11)
+   Engine with chains re-ordered by leaf, route and ECO (R-11, R-12)
    ----------------------------------------------------------------------
 
 ==========================================
@@ -100,3 +100,93 @@ The engine's tree is therefore now built with ``-apply_ndr none``
 (R-12). Sign-off holds nets with a non-default rule to the layers' own
 spacing (its routing check says so), so the rule bought no margin that is
 checked.
+
+Engine R-12: tree without the rule, ECO over every net
+======================================================
+
+R-12 rebuilt the engine from synthesis with the tree at
+``-apply_ndr none`` (commit 8fc4d45 and later), on an unloaded machine at
+8 threads. Its route stage took 1,977 s and ended with 0 violations (setup
++1.1 ps at SS and hold +2.6 ps at FF at global route).
+
+Three ECO schedules were tried on the routed R-12 database in turn; each
+added the same 67 cells and resized one:
+
+======================================================  ==========================
+ECO router schedule                                     router violations
+======================================================  ==========================
+stage's own passes, changed nets only                   674, 435, 323, 321, then
+                                                        321 (stopped), 192 of
+                                                        them shorts on M2 and M3
+stock schedule, changed nets and the nets of the        705 from the first
+cells that abut a changed cell (179 nets)               iteration to the 64th
+                                                        (stopped)
+stock schedule, every signal net's wires removed        15,721 after the first
+and routed again from its guides (51,796 nets)          iteration, 0 after the
+                                                        last (1,176 s)
+======================================================  ==========================
+
+The first two left shorts and end-of-line keep-outs between new wires and
+wires that the router kept, which its later iterations did not rip up;
+their iterations took seconds each. The third is the stage as committed
+(``flow/eco.tcl``, commit fbcee9e); the whole ECO stage took 1,508 s.
+
+===============================  ==========  ==========  ==========
+figure (func unless named)       before      repaired    extracted
+                                 (routed)    (placed)    after ECO
+===============================  ==========  ==========  ==========
+setup WNS at SS (ps)             +11.3       +11.3       +14.6
+hold WNS at SS (ps)              +20.2       +23.1       +24.2
+hold WNS at FF (ps)              +1.1        +5.1        +3.1
+shift hold WNS at FF (ps)        +2.9        +5.8        +5.8
+slew misses (worst, ps)          4 (370.4)   1 (320.3)   0 (309.5)
+===============================  ==========  ==========  ==========
+
+Figures are from ``eco_summary.rpt`` of the R-12 ECO stage: "before" on
+the extraction of the routed database, "repaired" on estimated parasitics
+for the changed nets, "extracted" on the extraction after the ECO's
+detailed route.
+
+Sign-off of R-12
+----------------
+
+``make signoff-engine`` on the R-12 databases (signoff 1.6d, 6 cores):
+
+.. code-block:: text
+
+   SIGNOFF PASS lsd_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup/func/SS   0.014604 ns, u_search.u_expand.stage4_node_select[7]$_DFF_P_/QN to u_search.u_expand.next_base[17]$_DFF_P_/D
+   hold/func/FF    0.003064 ns
+   drop/VDD        0.23543 % (at most 0.8);  drop/VSS 0.21071 %
+   port_skew/func/SS/clk 0.024021 ns (at most 0.0625); slew/func/TT 57.927 ps (at most 60)
+   slew/func/SS    0 pins over; worst hold4647/A 0.3095 ns (at most 0.32)
+   drc             0 violations; routing 0 violations, 0 shorts, 0 nets above M6
+
+Setup at SS, TT and FF: +14.6, +324.8 and +427.7 ps in ``func``, +4,617.6,
++4,721.5 and +4,777.7 ps in ``shift``; hold +24.2, +13.1 and +3.1 ps in
+both modes. Clock insertion 325.9 ps at SS, skew 55.7 ps.
+
+The project's own checks on ``6_final.odb`` of R-12, each run once:
+
+==========================  ==============================================
+check                       result
+==========================  ==============================================
+utilization                 PASS, 55.31% (band 50.0% to 56.0%)
+SLVT share                  PASS, 0.00% of 50,952 cells
+port-register clock         PASS, every port register within 50 ps of
+                            the mean register arrival of 355.7 ps
+scan shift (final netlist)  PASS, 4 chains
+four-state reset            PASS, runs traffic and config
+bank access latency         PASS, 7 cycles for every engine
+==========================  ==============================================
+
+Hold buffers of R-12 by stage: 2,738 at the tree, 352 at the route stage
+and 66 in the ECO, 3,156 in all (R-08: 9,620). That is a third of R-08's
+count, not the tenth that was aimed at; most of the tree stage's buffers
+are on scan paths between leaves that the re-ordering could not join.
+
+The engine's views for the top (``make engine-routed-views``) come from
+this final database. The R-12 top was built against views written from
+the routed database before the ECO (same LEF; bank-port clock within
+0.4 ps; Liberty values up to 8.3 ps apart at SS and 4.3 ps at FF) and is
+signed off against the final views.
