@@ -263,11 +263,14 @@ to the four column taps at the engines' clock pins. Each tap drives one
 BUFx12 driver per engine pin and one root buffer per group on the spine,
 at the group's mean x within a column's half width and its channel of the
 tap. A group in a strip or in a channel's far half has its root at the
-nearest channel's mouth and a run of BUFx12 SLVT repeaters at most 60 um
+nearest channel's mouth and a run of BUFx12 LVT repeaters at most 60 um
 apart up that channel to its registers' mean y. ``clock_tree_synthesis
 -clk_nets`` builds a tree below each group's last buffer and below the
-clock gate, with BUFx12 SLVT buffers, sink clusters of 12 within 30 um and
-the clock wires estimated on M5. The trunk is not rebuilt.
+clock gate, with BUFx12 LVT buffers, sink clusters of 12 within 30 um and
+the clock wires estimated on M5. The trunk is not rebuilt. Below the taps
+every clock buffer (drivers, roots, repeaters, trees and request pads) is
+LVT, as in the engines' trees, so that a group's arrival scales between
+the corners as the engines' do; the trunk is SLVT.
 
 ``top/clock_groups.tcl`` then pads each engine driver and each group root at
 its tap. It reads the engine's mean clock arrival from its ``clk`` pin at
@@ -279,7 +282,7 @@ as their latest unpadded group needs, all engines are aligned, and each
 group is padded or unpadded, in rounds, until its mean arrival (the mean
 of SS and FF) is 10 ps after its column's engine input registers (request
 side), 10 ps before the engine output registers (return side) or midway
-between the two (other groups). The request side's pads are BUFx12 SLVT
+between the two (other groups). The request side's pads are BUFx12 LVT
 and the return side's BUFx4 LVT. The two buffers next to each group's
 loads are finally sized among the SLVT and LVT buffers for the least of
 the larger corner's error from the window's middle, and each engine's

@@ -488,25 +488,31 @@ middle of its window.
 
 The reference is the engine's mean clock arrival at those registers, from
 its clock pin, which the engine's views stage measures on the routed engine
-in a session per corner. On the engine of R-08 it is 265.5 ps (input
-registers) and 259.1 ps (output registers) at SS, 169.8 ps and 164.3 ps at
-FF, about 30 ps below the insertion delay of its timing view
-(``max_clock_tree_path``, 297.5 ps and 199.3 ps), which is the latest
-register. A ratio of about 1.56 between the corners follows. The top's
-path from a tap to a group's registers must match it at both corners, so
-it is built of cells whose delay scales alike. LVT clock buffers scale
-1.65 to 1.76 times from FF to SS and SLVT buffers 1.54 times; SLVT is used
-for the trunk, the trees and the request-side pads, LVT for the return
-side's pads. Wires do not scale: where the tree builder reached an outer
-strip on long wires, the group came 30 to 45 ps early at SS against 0 to
-20 ps late at FF, so such groups get repeater runs, whose delay is mostly
-the cells'. The two buffers next to a group's loads may take either
+in a session per corner. On the engine of R-12 it is 270.9 ps (input
+registers) and 277.7 ps (output registers) at SS, 173.3 ps and 179.2 ps at
+FF; the insertion delay of its timing view (``max_clock_tree_path``) is
+the latest register, about 30 ps later (R-08: 297.5 ps at SS). A ratio of
+about 1.56 between the corners follows, that of the engine's LVT tree. The
+top's path from a tap to a group's registers must match it at both
+corners, so it is built of cells whose delay scales alike: the tree
+buffers, group roots, repeaters and pads below the taps are LVT, as in the
+engines. Built of SLVT buffers, whose delay grows less from FF to SS, the
+groups came 10 to 25 ps earlier at SS than at FF against the engines,
+more than one window holds. The trunk, which the engines and the groups
+share, stays SLVT. Wires do not scale: where the tree builder reached an
+outer strip on long wires, the group came 30 to 45 ps early at SS against
+0 to 20 ps late at FF, so such groups get repeater runs, whose delay is
+mostly the cells'. The two buffers next to a group's loads may take either
 flavour, for the least error at the worse corner.
 
 The top's insertion delay at a register is the trunk's delay to the tap
 plus the engine's arrival at its port registers, because the group trees
-and pads make up the engine's arrival on the top's side. With a trunk of
-about 340 ps at SS, the target is about 600 ps at SS and 410 ps at FF.
+and pads make up the engine's arrival on the top's side. The engines are
+padded at their drivers as far as their columns' latest groups need. In
+R-12b at the tree stage the engines' clock pins were reached at a mean of
+370.1 ps at SS and 253.1 ps at FF (trunk, driver and pads), which with the
+engines' port-register arrivals sets the target at about 645 ps at SS and
+430 ps at FF; the top's registers measured 648.8 ps and 430.7 ps.
 
 The trunk, the taps and the pads are routed with double spacing on M4 to
 M7. The windows are closed again on extracted parasitics by a clock ECO at
