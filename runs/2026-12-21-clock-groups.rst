@@ -127,7 +127,11 @@ it; the mean over all top registers on one side of one engine, which
 What failed or went unchecked
 =============================
 
-* The bank-port windows on the extracted, routed R-12 top are given in the
-  top's route record of R-12 when that run ends; the figures above are
-  estimates at the tree stage.
-* The channel repeater runs are BUFx12 SLVT, which adds to the SLVT share.
+* The bank-port windows on the extracted, routed top are in
+  runs/2026-12-21-top-r12.rst: the clock ECO's own reading put every
+  group but one inside its window, but ``make hier-clock`` on the routed
+  database before the ECO still failed (SS request +8.6 to +41.9 ps,
+  return +6.2 to +41.6 ps), and the top's ECO stage did not complete, so
+  no database with the clock ECO applied was judged. The figures above
+  are estimates at the tree stage.
+* The channel repeater runs, first BUFx12 SLVT, are LVT since R-12b.

@@ -160,3 +160,23 @@ was written.
      - 467 (router, ECO)
      - n/a
      - 2026-12-21-engine-eco.rst
+   * - R-12
+     - engine
+     - route, ECO over every net, final, sign-off (PASS)
+     - +14.6 (extracted)
+     - 0
+     - +3.1 (FF, extracted)
+     - 0
+     - 0
+     - 7,856
+     - 2026-12-21-engine-eco.rst
+   * - R-12b
+     - top
+     - route, ECO stopped (full reroute), final and sign-off of the routed database in a scratch folder
+     - +39.1 (extracted)
+     - 0
+     - -24.7 (FF, extracted, 35 endpoints)
+     - 0
+     - see record
+     - n/a
+     - 2026-12-21-top-r12.rst

@@ -12,54 +12,56 @@ every 4 cycles and returns its LLRs exactly *L* cycles later (170 to 320).
 
 ![Routed lsd_top](runs/lsd_top_final.png)
 
-Final placement of the routed top after its ECO: engines in grey with
-their SRAMs in green, ingress and scheduler in red, request hops in the
-spine in orange, return chains in blue, response register in purple, clock,
-hold and repair buffers in grey (R-11, `runs/2026-12-21-top-route.rst`).
-The engine of record is pictured in `runs/lsd_engine_final.png` (R-08).
+Routed top R-12b, before its ECO: engines in grey with their SRAMs in
+green, ingress and scheduler in red, request hops in the spine in orange,
+return chains in blue, response register in purple, clock, hold and repair
+buffers in grey (`runs/2026-12-21-top-r12.rst`). The engine of record is
+pictured in `runs/lsd_engine_final.png` (its placement is that of R-08 and
+R-12).
 
 ## Targets and results
 
-The design is **not signed off**. The engine partition of record is R-08
-(`SIGNOFF PASS lsd_engine`, 27 checks). The top was rebuilt as R-11 with a
-mended power grid, a clock trunk with one tap per engine column and
-one-sided bank-port windows, scan chains re-ordered by clock leaf and an ECO
-stage on extracted parasitics. Its static IR drop now passes sign-off
-(1.75% VDD, 1.71% VSS, from 16.0% and 6.8%), its clock insertion fell from
-856 ps to 651 ps at SS and its hold misses from 217 to 90 endpoints, but
-setup into the response register, slew, port skew and the bank-port windows
-still miss. The engine was rebuilt as R-11 with the re-ordered chains
-(routed utilization 55.19%, within the band), but its ECO stage stopped
-with router violations, so R-08 stays the engine of record. Every miss
-stands in `signoff/pending`. The RTL is frozen at 25c0256. The next table
-gives the specification's targets against what was measured, with the run
-of each.
+The engine is **signed off**: `SIGNOFF PASS lsd_engine` on R-12 (28
+checks), with every own check of the engine passing. The top is **not
+signed off**. R-12b was rebuilt with clock groups split by region, aimed
+at the engines' port registers and built of LVT buffers below the taps; on
+its routed database setup, IR, routing and LVS pass, but hold (35
+endpoints, the ECO's work), slew (185 pins on long repeater runs in the
+east strip) and clock slew (7 pins, 63.1 ps against 60) fail; port skew
+now passes (40.0 ps), and its ECO stage, which repaired both on estimated
+parasitics, was stopped because its router was routing the whole top anew
+(about 2 h 17 min at the route stage's pace). The sign-off figures of the
+top below are from a run on the routed database taken through the final
+stage and the GDS merge in a scratch folder. Every miss stands in
+`signoff/pending`. The RTL is frozen at 25c0256. The next table gives the
+specification's targets against what was measured, with the run of each.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, func, engine | 1.25 ns at SS, 5% OCV | setup +10.8 ps SS, hold +16.0 ps SS, +4.4 ps FF (sign-off, extracted) | R-08, b45ea79 |
-| clock, func, top | 1.25 ns at SS, 5% OCV | setup -87.1 ps SS (3 endpoints into the response register), hold -23.8 ps FF (90 endpoints) after the ECO; R-10: -90.8 ps, -68.1 ps (217 endpoints) | R-11 |
-| clock, shift | 10 ns | engine setup +4,602 ps, hold +5.6 ps FF (R-08); top hold -23.8 ps FF as in func (R-11 after its ECO) | R-08, R-11 |
-| flat timing | as per level | func SS setup -66.5 ps, hold -12.0 ps; func FF setup +111.9 ps, hold -41.4 ps (298 endpoints); shift SS +4,393.5 / -12.0 ps; shift FF +4,546.9 / -41.4 ps (R-10: -97.1 ps setup, -68.1 ps hold) | R-11, `make flat-timing` |
-| bank-port clock across the hierarchy | request side 0 to 20 ps after, return side 0 to 20 ps before the engine's port registers | at SS request side +26.8 to +41.4 ps, return side -98.2 to -11.7 ps (own check FAIL) | R-11, `make hier-clock` |
+| clock, func, engine | 1.25 ns at SS, 5% OCV | setup +14.6 ps SS, +324.8 TT, +427.7 FF; hold +24.2 ps SS, +13.1 TT, +3.1 FF (sign-off, extracted) | R-12, 0eff93b |
+| clock, func, top | 1.25 ns at SS, 5% OCV | setup +39.1 ps SS, +138.9 TT, +194.3 FF; hold -27.4 ps SS (1 endpoint), -23.4 TT (4), -24.7 FF (35, TNS -0.35 ns), before the ECO; R-11: setup -87.1 ps | R-12b routed, 1610a71 |
+| clock, shift | 10 ns | engine setup +4,617.6 ps SS, hold +3.1 ps FF; top setup +4,414.1 ps SS, hold as in func | R-12, R-12b routed |
+| flat timing | as per level | func SS setup -46.3 ps (5 endpoints, to `scan_out[10]`), hold -26.1 ps; func FF setup +86.2 ps, hold -28.1 ps (35 endpoints); shift SS +4,361.4 / -30.8 ps; shift FF +4,491.3 / -30.5 ps (R-11: -66.5 ps setup, -41.4 ps hold) | R-12b routed with R-12, `make flat-timing` |
+| bank-port clock across the hierarchy | request side 0 to 20 ps after, return side 0 to 20 ps before the engine's port registers | SS: request +8.6 to +41.9 ps, return +6.2 to +41.6 ps; FF: up to +36.0 ps (own check FAIL, before the ECO) | R-12b routed, `make hier-clock` |
 | vector rate | 4 cycles per vector | 4.00 | bench `test=workload`, 65670db |
 | output latency | at most 320, constant | 320 for every vector (max = min) | bench `test=workload`, 65670db |
-| bank access | 7 cycles, every engine | 7 (assertions, unit tests, `checks/bank_latency.sh`) | R-08 |
-| cells per engine | 45,000 planned | 44,838 at synthesis, 57,184 routed | R-08 |
-| cells at the top | 12,000 planned | 8,460 at synthesis, 20,751 placed (8,455 logic, 3,466 flip-flops); 345,903 in the assembly | R-10 |
-| engine outline | fixed at freeze | die 123.66 x 195.21 um, core 119.34 x 190.89 um | R-08 |
-| engine utilization | 53% | 52.46% placed, 57.29% routed (R-08, of record, FAIL); 55.19% routed with the chains re-ordered (R-11, ECO not completed) | R-08, R-11 |
+| bank access | 7 cycles, every engine | 7 (assertions, unit tests, `checks/bank_latency.sh`) | R-12 |
+| cells per engine | 45,000 planned | 44,838 at synthesis | R-12 |
+| cells at the top | 12,000 planned | 8,460 at synthesis | R-12b |
+| engine outline | fixed at freeze | die 123.66 x 195.21 um, core 119.34 x 190.89 um | R-12 |
+| engine utilization | 53% | 55.31% routed (own check PASS, band 50% to 56%; R-08: 57.29%) | R-12 |
+| hold buffers | well under a tenth of R-08's 9,620 (engine) and 5,250 (top) | engine 3,156 (2,738 tree, 352 route, 66 ECO); top 3,872 at the tree | R-12, R-12b |
 | top outline | about 4:3 | die 564.192 x 426.060 um (1.324), core 563.112 x 424.980 um | R-10 |
 | channels between engines | at most 12 um | 11.88 um widest | R-10 |
-| clock skew, engine | port registers within 5% of the period | 23.1 ps port skew, 56.1 ps skew, 311 ps insertion at SS | R-08 |
-| clock, top | trunk delay plus the engine's insertion; port registers within 62.5 ps | trunk and taps, 651 ps mean insertion at SS after the tree (R-10: 856 ps); port skew 79.8 ps after the ECO | R-11 |
-| routing and DRC | no violation | engine R-08: 0 router, 0 DRC, LVS passed; top R-11: 0 router violations after routing, 1 (M2 spacing) after the ECO | R-08, R-11 |
-| SLVT share | at most 32% per level | engine 0% (R-08); top 2.35% of 21,719 cells, the clock trunk, trees and pads (R-11) | R-08, R-11 |
-| layers | engine M1-M6, top M7, M8-M9 power | engine up to M6, top signal up to M7 (own check) | R-08, R-10 |
-| static IR drop | 0.8% engine, 2.2% top | engine 0.24% (R-08); top 1.75% VDD, 1.71% VSS (sign-off ir, R-11 before and after its ECO; R-10: 16.0%, 6.8%) | R-08, R-11 |
+| clock skew, engine | port registers within 5% of the period | 24.0 ps port skew, 55.7 ps skew, 325.9 ps insertion at SS | R-12 |
+| clock, top | trunk delay plus the engine's insertion; port registers within 62.5 ps | port skew 40.0 ps at SS, 30.3 TT, 24.4 FF (R-11: 79.8 ps); mean insertion 648.1 ps at SS (target about 645 ps; R-10: 856 ps); clock slew 63.1 ps at TT on 7 pins (limit 60, FAIL) | R-12b routed |
+| routing and DRC | no violation | engine R-12: 0 router, 0 DRC, LVS passed; top R-12b routed: 0 router, 0 DRC, LVS passed | R-12, R-12b routed |
+| SLVT share | at most 32% per level | engine 0% of 50,952 cells (R-12); top: the SLVT trunk only | R-12, R-12b |
+| layers | engine M1-M6, top M7, M8-M9 power | engine up to M6 (sign-off routing) | R-12 |
+| static IR drop | 0.8% engine, 2.2% top | engine 0.24% VDD, 0.21% VSS (R-12); top 1.75% VDD, 1.71% VSS (R-12b routed) | R-12, R-12b routed |
 | mutants | 85% of 30, 70% of 20 in control | engine 86.7% and 85.0%; top 100% and 95.0% | R-08, R-10 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | R-08, R-10 |
-| sign-off | SIGNOFF PASS at both levels | engine PASS (27 checks, R-08); top R-11 after its ECO: ir passes, slack, electrical and clocks fail (OPEN with the pending list) | R-08, R-11 |
+| sign-off | SIGNOFF PASS at both levels | engine PASS (28 checks, R-12); top R-12b routed (scratch run): 26 checks pass, slack (hold), clocks (clock slew) and electrical (slew) fail | R-12, R-12b routed |
 
 Figures that rest on the SRAM's typical-only Liberty (every path through an
 SRAM) are estimates.
@@ -107,8 +109,8 @@ commit b8ab85e, both levels reached 100% of lines and of branches (engine 624
 lines and 151 branches, top 758 and 199). The sign-off tool runs coverage
 beside the mutants, so it adds little to the function steps. Each was timed
 on its own on a shared machine, the engine in 284 s on 4 cores and the top in
-598 s on 6 cores. In a fresh clone of commit 8739aa3, beside other runs,
-`.ci/run` took 593 s and ended `10 passed, 0 failed`.
+598 s on 6 cores. In a fresh clone of commit 0eff93b, beside a detailed route of the top,
+`.ci/run` took 577 s and ended `10 passed, 0 failed`.
 
 Other targets:
 
@@ -124,8 +126,9 @@ Other targets:
 
 `build/` holds every result and is rebuilt from committed files. Each stage
 runs again when the content of its inputs changes. `make signoff` takes
-several hours (on a loaded machine the engine's route and ECO stages took
-85 and 62 minutes and the top's 86 and about 95 minutes in R-11) and runs
+several hours (on an unloaded machine at 8 threads in R-12 the engine's
+route and ECO stages took 33 and 25 minutes, the top's route stage 155
+minutes, 137 of them in detailed routing) and runs
 outside CI. `make handoff` is meant to follow it, because on its own it
 builds the top against whatever engine views exist
 (`doc/integration.rst`).
@@ -140,28 +143,33 @@ faulty input.
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Top setup -87.1 ps at SS into the response register, whose flip-flops
-  still sit at the east edge, 180 um from the north and south return
-  chains' ends (review row C1). The runs into it carry most of the 80 slew
-  misses and its clock comes 80 ps early (port skew 79.8 ps).
-- One leaf of the south return group of column 2 hangs from a clock net
-  that crosses engine 6 (slew 750 ps, 270 ps late), which causes most of
-  the top's hold misses before the ECO; the tree builder clusters sinks on
-  both sides of an engine.
-- Bank-port windows (`make hier-clock`): the clock ECO aims each group at
-  the engine pin's arrival plus the view's insertion delay, but the
-  engines clock their port registers about 30 ps earlier than that. The
-  request side lies 27 to 41 ps after the engines' input registers at SS
-  (35 to 41 ps at FF), and the return side's top registers 12 to 98 ps
-  after the engines' output registers. The clock ECO needs the engines'
-  port-register arrivals from their own final database.
-- Engine utilization: the routed R-11 engine meets the band (55.19%), but
-  its ECO router stalled at 467 violations (M2 spacing between the rails
-  and the tree's double-spaced clock nets). The stage now falls back to the
-  stock router schedule, which in a separate run held at 264.
-- The top's ECO router took 89 minutes and left one M2 spacing violation
-  beside engine 2; the R-11 top after its ECO has not been through a full
-  sign-off run (DRC, LVS).
-- Flat timing of R-11 and the release hand-off are not yet done.
+- The top's ECO stage on R-12b: after its clock ECO and repair (hold
+  +5.0 ps at FF and 58 slew misses left, on estimated parasitics), its
+  router's first pass went the way of the route stage's first iteration
+  (5,642 violations at half the block after 14 minutes), so it was
+  routing the whole top anew, and it was stopped. The top's final
+  database of record is therefore the routed one, without the ECO's hold
+  and slew repair (`runs/2026-12-21-top-r12.rst`).
+- Top hold: 35 endpoints at FF, worst -24.7 ps, from `scan_in[32]` to a
+  scan input of the ingress registers; among the five worst paths read
+  are also request enables (`req_wr_en` to `engine_wr_en`) and scan hops
+  between top registers. The ECO repairs them on estimated parasitics.
+- Top slew: 185 pins over 320 ps at SS, worst 578 ps, on repeater runs
+  along the east strip (x = 549.7 um) towards the response register,
+  where repair buffers drive long wires; the ECO left 58.
+- Bank-port windows (`make hier-clock`) on the routed top, before the
+  clock ECO: at SS request side +8.6 to +41.9 ps and return side +6.2 to
+  +41.6 ps. The clock ECO, measuring each group against the engines' port
+  clock files, found its groups within -24.8 to +26.9 ps and closed them
+  to one group outside; the flat check reads larger differences than the
+  ECO's own estimate, which is not yet explained.
+- Hold buffers: the engine needs 3,156 (R-08: 9,620) and the top 3,872 at
+  the tree, a third and three quarters of the earlier counts, not the
+  tenth aimed at.
+- The top was built against the engine's views from its routed database
+  before the engine's ECO (same LEF, Liberty values within 8.3 ps) and
+  signed off against the final views.
+- The release hand-off of the top and release 1.0 are not done; the
+  engine's hand-off views build (`make handoff-engine`).
 - The engine's cell count is 1.6 times the specification's first estimate
   at every legal list length (`runs/2026-12-20-list-size.rst`).
