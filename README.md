@@ -22,15 +22,17 @@ R-12).
 ## Targets and results
 
 The engine is **signed off**: `SIGNOFF PASS lsd_engine` on R-12 (28
-checks), with every own check of the engine passing. The top is **not
+checks); the engine's own checks run on its final database pass
+(utilization, SLVT share, port-register clock, scan shift, four-state
+reset, bank access latency). The top is **not
 signed off**. R-12b was rebuilt with clock groups split by region, aimed
-at the engines' port registers and built of LVT buffers below the taps; on
-its routed database setup, IR, routing and LVS pass, but hold (35
-endpoints, the ECO's work), slew (185 pins on long repeater runs in the
-east strip) and clock slew (7 pins, 63.1 ps against 60) fail; port skew
-now passes (40.0 ps), and its ECO stage, which repaired both on estimated
-parasitics, was stopped because its router was routing the whole top anew
-(about 2 h 17 min at the route stage's pace). The sign-off figures of the
+at the engines' port registers and built of LVT buffers below the taps. On
+its routed database setup, port skew (40.0 ps), IR, DRC, routing and LVS
+pass; hold (35 endpoints), slew (185 pins on long repeater runs in the
+east strip) and clock slew (7 pins, 63.1 ps against 60) fail. Its ECO
+stage, which repaired hold and part of the slew on estimated parasitics,
+was stopped because its router was routing the whole top anew (about
+2 h 17 min at the route stage's pace). The sign-off figures of the
 top below are from a run on the routed database taken through the final
 stage and the GDS merge in a scratch folder. Every miss stands in
 `signoff/pending`. The RTL is frozen at 25c0256. The next table gives the
@@ -39,7 +41,7 @@ specification's targets against what was measured, with the run of each.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clock, func, engine | 1.25 ns at SS, 5% OCV | setup +14.6 ps SS, +324.8 TT, +427.7 FF; hold +24.2 ps SS, +13.1 TT, +3.1 FF (sign-off, extracted) | R-12, 0eff93b |
-| clock, func, top | 1.25 ns at SS, 5% OCV | setup +39.1 ps SS, +138.9 TT, +194.3 FF; hold -27.4 ps SS (1 endpoint), -23.4 TT (4), -24.7 FF (35, TNS -0.35 ns), before the ECO; R-11: setup -87.1 ps | R-12b routed, 1610a71 |
+| clock, func, top | 1.25 ns at SS, 5% OCV | setup +39.1 ps SS, +138.9 TT, +194.3 FF; hold -27.4 ps SS (1 endpoint), -23.4 TT (4), -24.7 FF (35, TNS -0.35 ns), before the ECO; R-11: setup -87.1 ps | R-12b routed, 96887be |
 | clock, shift | 10 ns | engine setup +4,617.6 ps SS, hold +3.1 ps FF; top setup +4,414.1 ps SS, hold as in func | R-12, R-12b routed |
 | flat timing | as per level | func SS setup -46.3 ps (5 endpoints, to `scan_out[10]`), hold -26.1 ps; func FF setup +86.2 ps, hold -28.1 ps (35 endpoints); shift SS +4,361.4 / -30.8 ps; shift FF +4,491.3 / -30.5 ps (R-11: -66.5 ps setup, -41.4 ps hold) | R-12b routed with R-12, `make flat-timing` |
 | bank-port clock across the hierarchy | request side 0 to 20 ps after, return side 0 to 20 ps before the engine's port registers | SS: request +8.6 to +41.9 ps, return +6.2 to +41.6 ps; FF: up to +36.0 ps (own check FAIL, before the ECO) | R-12b routed, `make hier-clock` |
