@@ -172,6 +172,18 @@ top's own, but the endpoints were not compared one by one, so it is not
 shown that no path inside an engine misses (the engine alone had +3.1 ps
 at FF).
 
+The project's other checks on the same database, each run once:
+
+==========================  ==============================================
+check                       result
+==========================  ==============================================
+SLVT share                  PASS, 0.14% of 19,414 cells
+routing layers              PASS, 21,662 routed nets, signal and clock up
+                            to M7, supply up to M9
+scan shift (final netlist)  PASS, 4 chains
+four-state reset            PASS, runs traffic and config
+==========================  ==============================================
+
 Groups after the clock ECO
 --------------------------
 

@@ -111,8 +111,8 @@ commit b8ab85e, both levels reached 100% of lines and of branches (engine 624
 lines and 151 branches, top 758 and 199). The sign-off tool runs coverage
 beside the mutants, so it adds little to the function steps. Each was timed
 on its own on a shared machine, the engine in 284 s on 4 cores and the top in
-598 s on 6 cores. In a fresh clone of commit 0eff93b, beside a detailed route of the top,
-`.ci/run` took 577 s and ended `10 passed, 0 failed`.
+598 s on 6 cores. In a fresh clone of commit 726909c, beside other runs, `.ci/run` took
+496 s and ended `10 passed, 0 failed`.
 
 Other targets:
 
