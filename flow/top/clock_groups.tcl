@@ -211,23 +211,82 @@ proc pad_masters {key} {
     return [list $::clock_pad_buffer $::clock_trim_buffers]
 }
 
+# On extracted parasitics (the ECO sets clock_groups_carry_wire), a net
+# that gains a pin keeps its extraction, which does not reach the new
+# pin: the timer then reads that pin at its driver's output, without the
+# wire. In R-13 each new pad at the head of a chain was so read without
+# the tap's wire (26.9 ps at SS in a probe), and column 1's request side
+# came out 55 ps late against the window. A pad goes where the pin it
+# stands in front of is, so the wire's delay and slew at that pin, read
+# at each corner before the edit, are assigned to the new pin after it.
+if {![info exists clock_groups_carry_wire]} {
+    set clock_groups_carry_wire 0
+}
+
+proc output_pin_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    error "clock_groups: [$inst getName] has no output"
+}
+
+# Driver pin, and the wire's delay and the slew at the load pin in ps at
+# SS and FF, of the net into one load pin
+proc wire_to {pin_name} {
+    set driver [output_pin_of [driver_of [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]]]
+    sta::worst_slack_cmd max
+    set load_vertex   [lindex [[get_pins $pin_name] vertices] 0]
+    set driver_vertex [lindex [[get_pins $driver] vertices] 0]
+    set at_load   [dict get [::clock_arrival::at_vertex $load_vertex rise] clk]
+    set at_driver [dict get [::clock_arrival::at_vertex $driver_vertex rise] clk]
+    set wire [dict create driver $driver]
+    foreach corner {SS FF} {
+        set scene [sta::find_scene $corner]
+        dict set wire delay $corner [sta::time_sta_ui [expr {[dict get $at_load $corner] - [dict get $at_driver $corner]}]]
+        dict set wire slew $corner [$load_vertex slew_scenes_string rise [list $scene] max 0 4]
+    }
+    return $wire
+}
+
+proc carry_wire {wire pin_name} {
+    foreach corner {SS FF} {
+        set_assigned_delay -net -scene $corner -from [get_pins [dict get $wire driver]] \
+            -to [get_pins $pin_name] [dict get $wire delay $corner]
+        set_assigned_transition -scene $corner [dict get $wire slew $corner] [get_pins $pin_name]
+    }
+    incr ::clock_wires_carried
+}
+set clock_wires_carried 0
+
 proc add_pad {key} {
     set head  [pad_head $key]
     set pads  [pads_of $key]
     if {[llength $pads]} {
         set head [[lindex $pads end] getName]/A
     }
+    if {$::clock_groups_carry_wire} {
+        set wire [wire_to $head]
+    }
     set iterm [sta::sta_to_db_pin [get_pins $head]]
     set box   [$iterm getBBox]
     set location [list [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}]]
     insert_buffer -buffer_cell [lindex [pad_masters $key] 0] -load_pins [get_pins $head] \
         -location $location -buffer_name clkpad -net_name clkpad_net
+    if {$::clock_groups_carry_wire} {
+        set pad [driver_of [[sta::sta_to_db_pin [get_pins $head]] getNet]]
+        carry_wire $wire [$pad getName]/A
+    }
 }
 
 # The first pad, next to the loads, is taken out: its input net takes
 # over its loads
 proc remove_pad {key} {
     set pad [lindex [pads_of $key] 0]
+    if {$::clock_groups_carry_wire} {
+        set wire [wire_to [$pad getName]/A]
+    }
     set input_net  [[$pad findITerm A] getNet]
     set output_net [[$pad findITerm Y] getNet]
     set loads {}
@@ -241,6 +300,11 @@ proc remove_pad {key} {
         $iterm connect $input_net
     }
     odb::dbNet_destroy $output_net
+    if {$::clock_groups_carry_wire} {
+        foreach iterm $loads {
+            carry_wire $wire [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
 }
 
 # ----------------------------------------------------------------------
@@ -446,6 +510,6 @@ if {$clock_groups_parasitics ne ""} {
 }
 
 set arrivals [window_arrivals]
-puts "clock_groups: $pads_added pads added, $pads_removed removed"
+puts "clock_groups: $pads_added pads added, $pads_removed removed, wires carried to $clock_wires_carried pins"
 puts [format "%-22s %-2s %8s %8s" group corner mean_ps to_port]
 puts [join [window_report $arrivals] \n]

@@ -111,11 +111,7 @@ foreach inst [$block getInsts] {
         [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-set pins_before {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
+proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -123,7 +119,73 @@ foreach net [$block getNets] {
     foreach bterm [$net getBTerms] {
         lappend pins [$bterm getName]
     }
-    dict set pins_before [$net getName] [lsort $pins]
+    return [lsort $pins]
+}
+
+set pins_before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# ----------------------------------------------------------------------
+# Parasitics of changed nets
+# ----------------------------------------------------------------------
+
+# A net that an edit changes keeps its extraction, which reaches none of
+# its new pins; a new net has none. In R-13 the timer so read the new
+# nets without wire: the resizer left the strip repeaters' nets alone,
+# and the figures before the router were hold +10.0 ps at FF where the
+# extraction after it read -26.4 ps. Changed signal nets are therefore
+# estimated from placement (est::estimate_parasitic_net), and the
+# resizer does the same for the nets it changes once the source of
+# estimates is set, after the clock ECO. The other nets keep their
+# extraction. Clock nets keep it too: estimated from placement, the
+# engines' clock pins of R-13 read 49 to 56 ps late and the groups' 64 to
+# 110 ps, so the clock ECO carries the extracted wire over to the pins it
+# adds (flow/top/clock_groups.tcl).
+set estimated_pins $pins_before
+
+proc clock_like {net} {
+    if {[$net getSigType] eq "CLOCK"} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match clk* [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc estimate_changed_nets {{insts {}}} {
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set pins [net_pins $net]
+        if {[dict exists $::estimated_pins $name] && [dict get $::estimated_pins $name] eq $pins} continue
+        dict set ::estimated_pins $name $pins
+        dict set nets $name $net
+    }
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    set count 0
+    dict for {name net} $nets {
+        if {[clock_like $net] || [llength [net_pins $net]] < 2} continue
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+        incr count
+    }
+    sta::delays_invalid
+    return $count
 }
 
 # ----------------------------------------------------------------------
@@ -196,6 +258,7 @@ step_done clock_leaves
 unset_dont_use [concat $clock_pad_buffer $clock_trim_buffers]
 set clock_groups_legalize    ""
 set clock_groups_parasitics  ""
+set clock_groups_carry_wire  1
 source $::env(FLOW_DIR)/top/clock_groups.tcl
 set_dont_use [concat $clock_pad_buffer $clock_trim_buffers]
 step_done clock_windows
@@ -221,6 +284,11 @@ source $::env(FLOW_DIR)/top/strip_repeaters.tcl
 lappend summary_lines {*}$strip_repeater_lines
 source $::env(FLOW_DIR)/top/strip_engine.tcl
 lappend summary_lines {*}$strip_engine_lines
+
+# From here the resizer estimates the nets it changes, and the nets that
+# the strip steps changed are estimated first
+est::set_parasitics_src placement
+lappend summary_lines [format "%-36s %10d" nets_estimated_strip [estimate_changed_nets]]
 step_done strip_repeaters
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -354,7 +422,12 @@ foreach net [$block getNets] {
 puts "eco: wires of $all_nets further nets removed, to be routed again"
 lappend summary_lines [format "%-36s %10d" nets_routed_again_all $all_nets]
 
+# New and resized cells moved in the legalization: their nets are
+# estimated again where they stand
+lappend summary_lines [format "%-36s %10d" nets_estimated_placed [estimate_changed_nets $changed_insts]]
 figures repaired
+puts "eco: bank-port windows before the router"
+puts [join [window_report [window_arrivals]] \n]
 step_done figures_repaired
 
 # ----------------------------------------------------------------------
@@ -391,6 +464,9 @@ lappend summary_lines [format "%-36s %10d" route_violations $violations]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/5_2_eco.spef
+# The wire delays and slews that the clock ECO assigned give way to the
+# new extraction
+sta::remove_delay_slew_annotations
 foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/5_2_eco.spef
 }
