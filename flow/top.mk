@@ -47,7 +47,7 @@ TOP_ENGINE      := $(ENGINE_LEF) $(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST) $(ENGINE_
                    $(ENGINE_PORT_SLOW) $(ENGINE_PORT_FAST)
 TOP_LEFS         = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(abspath $(ENGINE_LEF))
 
-.PHONY: top top-sources top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-gds \
+.PHONY: top top-sources top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-fix top-final top-gds \
         top-timing top-route-estimate top-image top-check top-check-fails top-clean
 
 top: top-check top-timing top-image
@@ -105,7 +105,12 @@ $(eval $(call top_stage,eco,$(FLOW_DIR)/top/eco_extract.tcl $(FLOW_DIR)/top/eco.
 	{ $(TOP_OPENROAD) $(FLOW_DIR)/top/eco_extract.tcl && \
 	  $(TOP_ENV) openroad -exit -no_init -threads $(TOP_ECO_THREADS) $(FLOW_DIR)/top/eco.tcl; }))
 
-$(eval $(call top_stage,final,$(FLOW_DIR)/top/final.tcl $(TOP_SETTINGS) $(TOP_ENGINE) $(TOP_OUT)/5_2_eco.odb $(TOP_SDC_FUNC),6_final.odb,\
+# Last repairs on the ECO's extraction, with every signal net but the
+# unchanged clock nets routed again
+$(eval $(call top_stage,fix,$(FLOW_DIR)/top/eco_fix.tcl $(FLOW_DIR)/top/eco_procs.tcl $(FLOW_DIR)/top/clock_fix.tcl $(FLOW_DIR)/top/strip_repeaters.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/top/clock_groups.tcl $(TOP_SETTINGS) $(TOP_ENGINE) $(TOP_OUT)/5_2_eco.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT),5_3_fix.odb,\
+	$(TOP_ENV) openroad -exit -no_init -threads $(TOP_ECO_THREADS) $(FLOW_DIR)/top/eco_fix.tcl))
+
+$(eval $(call top_stage,final,$(FLOW_DIR)/top/final.tcl $(TOP_SETTINGS) $(TOP_ENGINE) $(TOP_OUT)/5_3_fix.odb $(TOP_SDC_FUNC),6_final.odb,\
 	$(TOP_OPENROAD) $(FLOW_DIR)/top/final.tcl))
 
 $(eval $(call top_stage,timing,$(FLOW_DIR)/top/timing.tcl $(TOP_SETTINGS) $(TOP_ENGINE) $(TOP_OUT)/3_place.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT),timing_shift/summary.rpt,\
@@ -165,6 +170,7 @@ top-image:          $(TOP_OUT)/place.png
 top-cts:            $(TOP_OUT)/4_cts.odb
 top-route:          $(TOP_OUT)/5_route.odb
 top-eco:            $(TOP_OUT)/5_2_eco.odb
+top-fix:            $(TOP_OUT)/5_3_fix.odb
 top-final:          $(TOP_OUT)/6_final.odb
 top-gds:            $(TOP_OUT)/6_final.gds
 

@@ -5,7 +5,7 @@
 
 source $::env(FLOW_DIR)/top.tcl
 
-read_db $out_dir/5_2_eco.odb
+read_db $out_dir/5_3_fix.odb
 set block [ord::get_db_block]
 
 foreach lib [kit_libs TT] {

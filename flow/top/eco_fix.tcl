@@ -1,0 +1,285 @@
+# ----------------------------------------------------------------------
+# eco_fix.tcl
+# Last repairs on the extracted top after the ECO
+# ----------------------------------------------------------------------
+
+# The ECO (flow/top/eco.tcl) repairs on the route stage's extraction with
+# estimates for the nets it changes, and then routes every signal net
+# again. What its own extraction still shows is repaired here, each class
+# only where it misses or lies within its margin: the bank-port windows
+# (flow/top/clock_fix.tcl), slew behind long runs, setup and hold. In R-14 the ECO's extraction
+# left hold at FF on 12 endpoints (-11.3 ps, the request registers of
+# column 1, whose tap net the ECO had routed again) and slew on 8 loads
+# (worst 510.9 ps), each behind a resizer buffer that stood across an
+# engine from its load. The clock nets that this stage leaves alone keep
+# their wires, so hold is judged against the clock as it will be read.
+#
+# The nets are then routed as in the ECO: every signal net but the
+# unchanged clock nets again from its guides. Routing only the changed
+# nets among the kept wires did not converge on the top: 2,012 violations
+# after the first pass for 121 changed nets on R-13's ECO database, and
+# 7,594 at 80% of the first pass for 867 on R-12b's. With
+# fix_incremental_route set to 1 the changed nets are tried alone first.
+
+source $::env(FLOW_DIR)/top.tcl
+
+read_db $out_dir/5_2_eco.odb
+set block [ord::get_db_block]
+
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach lib [kit_libs $corner] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_liberty -corner SS $engine_lib_slow
+read_liberty -corner FF $engine_lib_fast
+foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/5_2_eco.spef
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FUNC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set_routing_layers -signal $min_route_layer-$max_route_layer \
+                   -clock  $clock_min_layer-$max_route_layer
+dict for {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+source $::env(FLOW_DIR)/top/eco_procs.tcl
+
+set before [figures before]
+report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $out_dir/fix_before.rpt
+report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $out_dir/fix_before.rpt
+report_check_types -max_slew -max_capacitance -violators -max_count 20 >> $out_dir/fix_before.rpt
+step_done figures_before
+
+# Margins: only what misses or nearly misses is touched. The hold margin
+# allows for the data nets routed again; the clock nets keep their wires.
+set fix_slew_margin   0
+set fix_cap_margin    0
+set fix_setup_margin  2
+set fix_hold_margin   8
+# A bank-port side within this much of its window's edges is mended
+set fix_window_margin 1.0
+set fix_incremental_route 0
+# The ECO's clock step (flow/top/clock_groups.tcl) changes tap nets (a
+# pad at the head of a chain, a resized cell on the tap), which are then
+# routed again and move every register behind them: in R-14 the request
+# groups of column 1 came out 10 to 17 ps later against their engines
+# than the ECO had read them, after their tap net was routed again. Here
+# the windows are mended by flow/top/clock_fix.tcl, which changes no tap
+# net; with fix_clock_windows set to 0 they are only reported.
+set fix_clock_windows 1
+
+remove_fillers
+snapshot
+global_route -start_incremental
+
+# ----------------------------------------------------------------------
+# Bank-port windows
+# ----------------------------------------------------------------------
+
+# clock_groups.tcl read with no padding round and no trim only reports
+# the windows on the extraction
+set pad_rounds  $clock_pad_rounds
+set trim_limit  $clock_trim_tolerance
+set clock_pad_rounds       0
+set clock_trim_tolerance   1e9
+set clock_groups_legalize    ""
+set clock_groups_parasitics  ""
+set clock_groups_carry_wire  1
+source $::env(FLOW_DIR)/top/clock_groups.tcl
+
+proc windows_out {margin} {
+    set width [expr {2.0 * $::clock_window_offset}]
+    set out {}
+    set arrivals [window_arrivals]
+    dict for {key times} $arrivals {
+        set side [key_side $key]
+        if {$side eq "other"} continue
+        foreach corner {0 1} {
+            set offset [expr {[lindex $times $corner] - [key_reference $key $arrivals $corner]}]
+            if {$side eq "return"} {
+                set offset [expr {-$offset}]
+            }
+            if {$offset < $margin || $offset > $width - $margin} {
+                lappend out [format "%s %s %+.1f" $key [lindex {SS FF} $corner] \
+                    [expr {$side eq "return" ? -$offset : $offset}]]
+            }
+        }
+    }
+    return $out
+}
+
+set out [windows_out $fix_window_margin]
+lappend summary_lines [format "%-36s %10d" windows_near_or_out [llength $out]]
+if {[llength $out]} {
+    puts "eco_fix: bank-port sides near or outside their windows: [join $out {, }]"
+}
+if {[llength $out] && $fix_clock_windows} {
+    set fix_masters [concat $clock_pad_buffer $clock_pad_buffer_return $clock_trim_buffers $clock_trim_buffers_return]
+    unset_dont_use $fix_masters
+    # The pads' nets are short, between pads at one place: no wire is
+    # carried over to them
+    set clock_groups_carry_wire 0
+    source $::env(FLOW_DIR)/top/clock_fix.tcl
+    set_dont_use $fix_masters
+    lappend summary_lines {*}$clock_fix_lines
+    set out [windows_out 0.0]
+    lappend summary_lines [format "%-36s %10d" windows_out_after_clock_fix [llength $out]]
+    if {[llength $out]} {
+        puts "eco_fix: bank-port sides outside their windows after the fix: [join $out {, }]"
+    }
+}
+step_done clock_windows
+
+# ----------------------------------------------------------------------
+# Slew, setup and hold
+# ----------------------------------------------------------------------
+
+# Loads over slew behind long runs get repeaters along the strips, as in
+# the ECO, before the resizer
+source $::env(FLOW_DIR)/top/strip_repeaters.tcl
+lappend summary_lines {*}$strip_repeater_lines
+est::set_parasitics_src placement
+lappend summary_lines [format "%-36s %10d" nets_estimated_strip [estimate_changed_nets]]
+step_done strip_repeaters
+
+# The resizer takes only what the strip step left over the limits: its
+# repeaters on R-14's long runs stood across an engine from their loads
+# (wire10922 at x = 425 um for wire3377 at x = 550 um, 40 fF of wire
+# round the engine)
+repair_design -slew_margin $fix_slew_margin -cap_margin $fix_cap_margin
+step_done repair_design
+
+repair_timing -setup -setup_margin $fix_setup_margin -repair_tns 100
+step_done repair_setup
+
+repair_timing -hold -hold_margin $fix_hold_margin
+read_sdc $::env(TOP_SDC_SHIFT)
+repair_timing -hold -hold_margin $fix_hold_margin
+read_sdc $::env(TOP_SDC_FUNC)
+step_done repair_hold
+
+legalize_changed
+step_done placement
+
+# ----------------------------------------------------------------------
+# Nets to route
+# ----------------------------------------------------------------------
+
+lassign [changed_cells] changed_insts counts
+set reroute [changed_nets $changed_insts]
+set destroyed 0
+dict for {name net} $reroute {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco_fix: [dict get $counts new] new, [dict get $counts resized] resized and\
+      [dict get $counts moved] moved cells, wires of $destroyed nets removed"
+foreach key {new resized moved} {
+    lappend summary_lines [format "%-36s %10d" cells_$key [dict get $counts $key]]
+}
+lappend summary_lines [format "%-36s %10d" nets_to_route [dict size $reroute]]
+
+global_route -end_incremental
+step_done global_route
+
+lappend summary_lines [format "%-36s %10d" nets_estimated_placed [estimate_changed_nets $changed_insts]]
+figures repaired
+puts "eco_fix: bank-port windows before the router"
+puts [join [window_report [window_arrivals]] \n]
+step_done figures_repaired
+
+# ----------------------------------------------------------------------
+# Fill and detailed route
+# ----------------------------------------------------------------------
+
+filler_placement -prefix FILL_ $fill_cells
+global_connect
+check_placement -verbose
+
+# The changed nets alone, among the kept wires, when asked
+# (flow/eco_route.tcl)
+set eco_route_violations -1
+if {![dict size $reroute]} {
+    # Nothing changed: the wires stay as they are
+    set eco_route_violations 0
+    proc eco_violations {} {
+        return 0
+    }
+} elseif {$fix_incremental_route} {
+    set eco_router passes
+    source $::env(FLOW_DIR)/eco_route.tcl
+    lappend summary_lines [format "%-36s %10d" route_violations_incremental $eco_route_violations]
+    step_done detailed_route
+}
+
+# Else, or where violations are left, every signal net but the unchanged
+# clock nets is routed again from its guides
+if {$eco_route_violations} {
+    set all_nets 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"
+            && ![dict exists $reroute [$net getName]]} {
+            dict set reroute [$net getName] $net
+            incr all_nets
+        }
+    }
+    foreach name [dict keys $reroute] {
+        set net [dict get $reroute $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco_fix: wires of $all_nets further nets removed, to be routed again"
+    lappend summary_lines [format "%-36s %10d" nets_routed_again_all $all_nets]
+    set eco_router stock
+    source $::env(FLOW_DIR)/eco_route.tcl
+    step_done detailed_route_all
+}
+
+write_db $out_dir/5_3_fix.odb
+check_antennas -report_file $out_dir/fix_antennas.rpt
+
+set violations [eco_violations]
+lappend summary_lines [format "%-36s %10d" route_violations $violations]
+
+# ----------------------------------------------------------------------
+# Extraction of the result
+# ----------------------------------------------------------------------
+
+# Extraction comes after write_db, because it drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/5_3_fix.spef
+# The wire delays and slews that the clock ECO assigned give way to the
+# new extraction
+sta::remove_delay_slew_annotations
+foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/5_3_fix.spef
+}
+figures extracted
+puts "eco_fix: bank-port windows on the extraction"
+puts [join [window_report [window_arrivals]] \n]
+report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $out_dir/fix_after.rpt
+report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $out_dir/fix_after.rpt
+report_check_types -max_slew -max_capacitance -violators >> $out_dir/fix_after.rpt
+step_done extraction
+
+set summary [open $out_dir/fix_summary.rpt w]
+puts $summary [join $summary_lines \n]
+close $summary
+
+if {$violations} {
+    error "eco_fix: $violations violations after detailed routing, see $out_dir/eco_drc.rpt"
+}
+if {![design_is_routed]} {
+    error "eco_fix: nets left unrouted after detailed routing"
+}
