@@ -205,6 +205,8 @@ target                  script                        result
 ``top-route``           ``top/route.tcl``             global route, repair, fill, detailed route
 ``top-eco``             ``top/eco_extract.tcl``,      clock ECO and repair on extracted
                         ``top/eco.tcl``               parasitics, ``5_2_eco.odb``
+``top-fix``             ``top/eco_fix.tcl``,          windows, slew and hold on the ECO's
+                        ``top/clock_fix.tcl``         extraction, ``5_3_fix.odb``
 ``top-final``           ``top/final.tcl``             ``6_final.odb``, DEF, netlist, SPEF
 ``top-gds``             ``def2stream.py`` (kit)       ``6_final.gds`` with the engine's GDS
 ``top-sources``         none                          bump points equal to the committed ones
@@ -364,7 +366,44 @@ In R-13 (runs/2026-12-21-top-r13.rst) the resizer ran before the strip
 repeaters and the clock nets were routed again with the rest; the
 extracted result lost hold (-26.4 ps at FF on 50 endpoints) and slew (34
 pins, worst 893.7 ps), which gave the present order and the kept clock
-wires. That order has not yet been run.
+wires.
+
+A net that an edit changes keeps its extraction, which reaches none of
+its new pins, and a new net has none; the timer reads such pins without
+wire. After the clock ECO and the strip steps the ECO therefore sets the
+source of estimates to placement: signal nets whose pins changed are
+estimated from placement, and the resizer estimates the nets it changes.
+Clock nets are never estimated, since the placement estimate put the
+engines' clock pins 49 to 56 ps and the group roots 63 to 110 ps late
+against the extraction on R-13. The clock ECO instead assigns to each new
+pad's input the wire delay and slew that the extraction gave the pin the
+pad stands in front of (``set_assigned_delay -net``,
+``set_assigned_transition``); they are taken off before the ECO reads
+its own extraction.
+
+Fix stage
+=========
+
+``top/eco_fix.tcl`` reads the ECO's database and extraction and repairs
+what that extraction still shows, each class only where it misses or
+lies within a margin. The bank-port windows are read as the clock ECO
+reads them and mended by ``top/clock_fix.tcl``, which adds, removes and
+sizes only the pads next to a group's root, so that no tap net changes:
+in R-14 the ECO's pad at the head of ``clk_tap_1_2``'s chain made that
+tap net change, it was routed again, and column 1's request registers
+came out 10 to 17 ps later against their engines than the ECO had read
+them. For each group outside 4 ps of its window's middle (both corners
+averaged) or with either corner more than 6 ps from it, the number of
+whole pads that the distance asks, one either side and none are each
+tried with the two pads next to the root sized, and the nearest kept; the
+engines' clock pins are the reference and are not touched. Loads over
+slew get strip repeaters, the resizer then takes only what is left over
+the limits (no margin, so that it puts no new buffer across an engine),
+and hold is repaired in both modes with an 8 ps margin. Every signal net
+but the unchanged clock nets is then routed again from its guides, as in
+the ECO; routing only the changed nets among kept wires left 2,012
+violations after the first pass for 121 changed nets in a trial on
+R-13's ECO database. ``fix_incremental_route`` turns that attempt on.
 
 The floorplan check reads the placed database and fails on a gap above
 12 um, an aspect ratio outside 4:3 within 0.05, a wrong orientation or row, a

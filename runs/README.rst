@@ -190,3 +190,33 @@ was written.
      - see record
      - n/a
      - 2026-12-21-top-r13.rst
+   * - R-14
+     - top
+     - ECO on R-13's routed database (changed nets estimated), final and sign-off
+     - +31.6 (extracted)
+     - 0
+     - -11.3 (FF, extracted, 12 endpoints)
+     - 0
+     - 0
+     - n/a
+     - 2026-12-21-top-r14.rst
+   * - R-14
+     - top
+     - fix stage on the ECO's extraction, final, sign-off (electrical open on 1 pin)
+     - +38.8 (extracted)
+     - 0
+     - +1.7 (FF, extracted)
+     - 0
+     - 0
+     - n/a
+     - 2026-12-21-top-r14.rst
+   * - release
+     - both
+     - clean checkout of c29a819: engine to sign-off (PASS, bit-identical to R-12), top through the tree; route running
+     - see R-12
+     - 0
+     - see R-12
+     - n/a
+     - 0 (engine)
+     - n/a
+     - 2026-12-21-top-r14.rst

@@ -12,41 +12,41 @@ every 4 cycles and returns its LLRs exactly *L* cycles later (170 to 320).
 
 ![Routed lsd_top](runs/lsd_top_final.png)
 
-Final top R-13, after its ECO: engines in grey with their SRAMs in
-green, ingress and scheduler in red, request hops in the spine in orange,
-return chains in blue, response register in purple, clock, hold and repair
-buffers in grey (`runs/2026-12-21-top-r13.rst`). The engine of record is
-pictured in `runs/lsd_engine_final.png` (its placement is that of R-08 and
-R-12).
+Final top R-14, after its ECO and fix stage: engines in grey with their
+SRAMs in green, ingress and scheduler in red, request hops in the spine
+in orange, return chains in blue, response register in purple, clock,
+hold and repair buffers in grey (`runs/2026-12-21-top-r14.rst`). The
+engine of record is pictured in `runs/lsd_engine_final.png` (its
+placement is that of R-08 and R-12).
 
 ## Targets and results
 
 The engine is **signed off**: `SIGNOFF PASS lsd_engine` on R-12 (28
 checks); the engine's own checks run on its final database pass
 (utilization, SLVT share, port-register clock, scan shift, four-state
-reset, bank access latency). The top is **not
-signed off**. R-13 rebuilt it against the engine's final views with a
-30% slew margin at the global route, repeaters planned along the strips
-for runs round the engines, and an ECO that moves a far clock leaf, adds
-repeaters at the engines' long outputs, repairs on the extraction and
-routes every signal net again. On R-13's final database `signoff` passes
-IR, DRC, routing, LVS, port skew (55.7 ps) and clock slew (41.9 ps); the
-clocks check fails only on its pending row, now removed. Hold (50
-endpoints at FF, -26.4 ps) and slew (34 pins, 893.7 ps) stay open: the
-ECO's estimates did not survive its full reroute, and flat setup now
-passes (+12.4 ps at SS). The stages after R-13's route were run by hand
-with make's commands, because the route stage stopped on one router
-violation (`runs/2026-12-21-top-r13.rst`). Every miss stands in
-`signoff/pending`. The RTL is frozen at 25c0256. The next table gives the
-specification's targets against what was measured, with the run of each.
+reset, bank access latency). The top is **not signed off**: on R-14's
+final database `signoff` passes every check but one, electrical, where
+one pin lies 25.3 ps over the 320 ps slew limit (`wire3131/A`, 345.3 ps
+at SS). Slack passes at every corner and mode (setup +38.5 ps at SS, hold
++1.7 ps at FF), and so do the bank-port windows (`make hier-clock`, SS
+and FF) and flat timing (`make flat-timing`, both modes at SS and FF).
+R-14 took R-13's routed database through an ECO that estimates the nets
+it changes from placement and carries the extracted wire to the clock
+pads it adds, and then through a new fix stage that mends the windows
+without changing a tap net, puts strip repeaters on the loads still over
+slew and repairs hold, each time with every signal net but the unchanged
+clock nets routed again (`runs/2026-12-21-top-r14.rst`). The open pin
+stands in `signoff/pending`. The RTL is frozen at 25c0256. The next table
+gives the specification's targets against what was measured, with the
+run of each.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clock, func, engine | 1.25 ns at SS, 5% OCV | setup +14.6 ps SS, +324.8 TT, +427.7 FF; hold +24.2 ps SS, +13.1 TT, +3.1 FF (sign-off, extracted) | R-12, 0eff93b |
-| clock, func, top | 1.25 ns at SS, 5% OCV | setup +31.9 ps SS, +135.3 TT, +190.9 FF; hold -9.3 ps SS (12 endpoints), -18.2 TT (24), -26.4 FF (50, TNS -0.63 ns), after the ECO; before it (extracted) setup +36.6 ps, hold -29.1 ps FF (14) | R-13 final, ee33eb3 |
-| clock, shift | 10 ns | engine setup +4,617.6 ps SS, hold +3.1 ps FF; top setup +4,379.7 ps SS (flat), hold as in func | R-12, R-13 final |
-| flat timing | as per level | func SS setup +12.4 ps, hold -9.3 ps (12 endpoints); func FF setup +156.6 ps, hold -26.4 ps (51 endpoints); shift SS +4,379.7 / -9.3 ps; shift FF +4,527.6 / -26.4 ps (R-12b: setup -46.3 ps to `scan_out[10]`) | R-13 final with R-12, `make flat-timing` |
-| bank-port clock across the hierarchy | request side 0 to 20 ps after, return side 0 to 20 ps before the engine's port registers | SS: 6 of 16 sides outside (column 1 request +55.5 and +54.6 ps, four return sides -7.2 to -24.1 ps); FF: 8 of 16 outside (own check FAIL) | R-13 final, `make hier-clock` |
+| clock, func, top | 1.25 ns at SS, 5% OCV | setup +38.8 ps SS, +132.2 TT, +189.6 FF; hold +28.6 ps SS, +10.7 TT, +1.7 FF (sign-off, extracted); after the ECO alone hold -11.3 ps FF (12 endpoints) | R-14 final, aced8e1 |
+| clock, shift | 10 ns | engine setup +4,617.6 ps SS, hold +3.1 ps FF; top setup +4,378.7 ps SS (flat), hold as in func | R-12, R-14 final |
+| flat timing | as per level | func SS setup +13.0 ps, hold +24.2 ps; func FF +158.2 / +1.7 ps; shift SS +4,378.7 / +28.6 ps; shift FF +4,529.2 / +1.7 ps; PASS in every mode and corner | R-14 final with R-12, `make flat-timing` |
+| bank-port clock across the hierarchy | request side 0 to 20 ps after, return side 0 to 20 ps before the engine's port registers | every side within its window: SS +5.4 to +17.9 ps, FF +5.2 to +14.1 ps (own check PASS; R-13: 6 and 8 sides out) | R-14 final, `make hier-clock` |
 | vector rate | 4 cycles per vector | 4.00 | bench `test=workload`, 65670db |
 | output latency | at most 320, constant | 320 for every vector (max = min) | bench `test=workload`, 65670db |
 | bank access | 7 cycles, every engine | 7 (assertions, unit tests, `checks/bank_latency.sh`) | R-12 |
@@ -54,18 +54,18 @@ specification's targets against what was measured, with the run of each.
 | cells at the top | 12,000 planned | 8,460 at synthesis | R-12b |
 | engine outline | fixed at freeze | die 123.66 x 195.21 um, core 119.34 x 190.89 um | R-12 |
 | engine utilization | 53% | 55.31% routed (own check PASS, band 50% to 56%; R-08: 57.29%) | R-12 |
-| hold buffers | well under a tenth of R-08's 9,620 (engine) and 5,250 (top) | engine 3,156 (2,738 tree, 352 route, 66 ECO); top 3,889 (3,825 tree, 64 ECO) | R-12, R-13 |
+| hold buffers | well under a tenth of R-08's 9,620 (engine) and 5,250 (top) | engine 3,156 (2,738 tree, 352 route, 66 ECO); top 3,870 (3,825 tree, 45 ECO, none in the fix stage) | R-12, R-14 |
 | top outline | about 4:3 | die 564.192 x 426.060 um (1.324), core 563.112 x 424.980 um | R-10 |
 | channels between engines | at most 12 um | 11.88 um widest | R-10 |
 | clock skew, engine | port registers within 5% of the period | 24.0 ps port skew, 55.7 ps skew, 325.9 ps insertion at SS | R-12 |
-| clock, top | trunk delay plus the engine's insertion; port registers within 62.5 ps | port skew 55.7 ps at SS, 42.5 TT, 36.2 FF (R-12b: 40.0 ps); mean insertion 659.8 ps at SS (target about 645 ps; R-10: 856 ps); clock slew 41.9 ps at TT (R-12b: 63.1 ps) | R-13 final |
-| routing and DRC | no violation | engine R-12: 0 router, 0 DRC, LVS passed; top R-13 final: 0 router (ECO), 0 DRC, LVS passed | R-12, R-13 final |
-| SLVT share | at most 32% per level | engine 0% of 50,952 cells (R-12); top 0.22% of 20,150 cells, SLVT being kept from logic by the flow (R-13 final) | R-12, R-13 final |
+| clock, top | trunk delay plus the engine's insertion; port registers within 62.5 ps | port skew 46.0 ps at SS, 36.1 TT, 29.9 FF; mean insertion 649.6 ps at SS (target about 645 ps; R-10: 856 ps); clock slew 43.3 ps at TT | R-14 final |
+| routing and DRC | no violation | engine R-12: 0 router, 0 DRC, LVS passed; top R-14 final: 0 router (fix stage), 0 DRC, LVS passed | R-12, R-14 final |
+| SLVT share | at most 32% per level | engine 0% of 50,952 cells (R-12); top 0.32% of 20,215 cells, SLVT being kept from logic by the flow (R-14 final) | R-12, R-14 final |
 | layers | engine M1-M6, top M7, M8-M9 power | engine up to M6 (sign-off routing) | R-12 |
-| static IR drop | 0.8% engine, 2.2% top | engine 0.24% VDD, 0.21% VSS (R-12); top 1.75% VDD, 1.71% VSS (R-13 final) | R-12, R-13 final |
+| static IR drop | 0.8% engine, 2.2% top | engine 0.24% VDD, 0.21% VSS (R-12); top 1.75% VDD, 1.71% VSS (R-14 final) | R-12, R-14 final |
 | mutants | 85% of 30, 70% of 20 in control | engine 86.7% and 85.0%; top 100% and 95.0% | R-08, R-10 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | R-08, R-10 |
-| sign-off | SIGNOFF PASS at both levels | engine PASS (28 checks, R-12); top R-13 final: 26 checks pass, clocks fails on its stale pending row only (removed), slack (hold) and electrical (slew) open | R-12, R-13 final |
+| sign-off | SIGNOFF PASS at both levels | engine PASS (28 checks, R-12; a clean build of c29a819 gave bit-identical views and final database and passed again); top R-14 final: 27 checks pass, slack fails on its stale pending row only (removed), electrical open on one pin (`wire3131/A`, 345.3 ps against 320 ps) | R-12, R-14 final |
 
 Figures that rest on the SRAM's typical-only Liberty (every path through an
 SRAM) are estimates.
@@ -147,29 +147,24 @@ faulty input.
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- The top's ECO (R-13) routes every signal net again, since routing only
-  the changed nets among kept wires did not converge (7,594 violations at
-  80% of the first pass on R-12b). Its repair is judged on estimates that
-  did not survive that reroute: hold went from +10.0 ps (estimated) to
-  -26.4 ps at FF on 50 endpoints and slew from none to 34 pins (893.7 ps).
-  `flow/top/eco.tcl` now runs the strip steps before the resizer and keeps
-  the unchanged clock nets' wires; that order has not been run
-  (`runs/2026-12-21-top-r13.rst`).
-- Top hold: 50 endpoints at FF, worst -26.4 ps at the scheduler's
-  `line_next` registers, after the clock nets were routed again.
-- Top slew: 34 pins over 320 ps at SS, worst 893.7 ps, on long runs that
-  the ECO's resizer buffered next to their drivers and that then went to
-  M2 and M3 (13 pins, 413.5 ps before the ECO).
-- Bank-port windows (`make hier-clock`): column 1's request side lies
-  +55.5 and +54.6 ps after the engines' registers at SS, and four return
-  sides come after the engines' output registers. The clock ECO read
-  each new pad at the head of a chain without the tap's wire, whose
-  extraction no longer reaches the new pin (26.9 ps lost in a probe at
-  SS); every net the ECO changes is read the same way.
-- R-13's route stage stopped on one router violation at an engine's pin
-  edge; `route.tcl` now leaves up to 50 to the ECO, which makes the route
-  stage run again under make. The stages after it were run by hand.
-- Hold buffers: the engine needs 3,156 (R-08: 9,620) and the top 3,889
+- Top slew: one pin, `wire3131/A`, at 345.3 ps against 320 ps (R-14
+  final). Its driver is a buffer that the ECO's resizer put across an
+  engine from its load; the load was under the limit on the ECO's
+  extraction, so the fix stage did not treat it, and that stage's full
+  reroute took it over. A second round of the fix stage on its own
+  output, with only the changed nets routed, stopped with signal 11 right
+  after its strip step in a scratch trial; the cause was not traced.
+- Routing only the changed nets among kept wires does not converge on
+  the top (2,012 violations after the first pass for 121 nets on R-13's
+  ECO database), so the ECO and the fix stage each route every signal net
+  but the unchanged clock nets again (about 90 to 100 minutes at 14
+  threads).
+- The stamps of the top's tree and route stages were written by hand for
+  R-14, after changes that leave those stages' databases as they were
+  (`runs/2026-12-21-top-r14.rst`). The release run builds every stage
+  from a clean checkout; it has passed the engine (bit-identical views)
+  and reached the top's route, and is not finished.
+- Hold buffers: the engine needs 3,156 (R-08: 9,620) and the top 3,870
   (5,250), a third and three quarters of the earlier counts, not the
   tenth aimed at.
 - The release hand-off of the top and release 1.0 are not done; the
