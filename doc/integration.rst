@@ -21,13 +21,14 @@ three ``fakeram7_64x256`` SRAMs each. It runs from one clock, ``clk``, at
 formats and ordering rules are specified in the Vasteras-LSD Interface
 document.
 
-The engine is signed off (``SIGNOFF PASS lsd_engine``, R-08). The top is not
-signed off. On its latest routed database (R-11, after its ECO) the checks
-slack, clocks and electrical fail, and the open items are listed in section
-13. The figures below are those of R-08 and R-11 unless a row names R-10,
-whose database the hand-off views of section 12 were written from. Closure
-runs of the top are going on, so every top figure is the present one with
-its run and will be refreshed.
+The engine is signed off (``SIGNOFF PASS lsd_engine``, R-12). The top is not
+signed off. On its latest routed database (R-14, after its ECO and fix
+stage) every sign-off check passes but electrical, where one pin is over
+the slew limit; the open items are listed in section 13. The figures below
+are those of R-12 and R-14 unless a row names an earlier run. The hand-off
+views were last built from the R-12 engine and the R-14 top (section 12).
+Closure runs of the top are going on, so every top figure is the present
+one with its run and will be refreshed.
 
 Hand-off views
 ==============
@@ -213,29 +214,31 @@ clocks its column's two engines and the top's register groups that
 exchange data with them (Specification, section Clocking).
 
 The insertion delay and skew are given in the next table as published, at
-SS unless stated. The top's figures are not signed off, and its clocks check
-fails (section 13).
+SS unless stated. The top's clocks check passes; the top as a whole is not
+signed off (section 13).
 
 ==================================  =========================  ==========
 figure                              value                      run
 ==================================  =========================  ==========
-top clock latency, sign-off         669.2 ps                   R-11
-top clock skew, sign-off            319.2 ps                   R-11
-top registers after the tree,       557.2 to 712.9 ps, mean    R-11
-placement parasitics                651.3 ps; FF 369.8 to
-                                    500.9 ps, mean 450.4 ps
-engines, pin plus insertion,        647.5 to 664.1 ps, mean    R-11
-after the tree                      653.0 ps; FF 443.6 to
-                                    455.9 ps, mean 447.7 ps
-port-register skew                  79.8 ps (limit 62.5 ps)    R-11
-engine clock latency, sign-off      311.3 ps                   R-08
-engine clock skew, sign-off         56.1 ps                    R-08
-engine port-register skew           23.1 ps                    R-08
+top clock latency, sign-off         649.6 ps; TT 513.0 ps,     R-14
+                                    FF 438.2 ps
+top clock skew, sign-off            68.3 ps                    R-14
+port-register skew                  46.0 ps; TT 36.1 ps,       R-14
+                                    FF 29.9 ps; limit 62.5 ps
+clock slew at TT                    43.3 ps (limit 60 ps)      R-14
+engine clock latency, sign-off      325.9 ps                   R-12
+engine clock skew, sign-off         55.7 ps                    R-12
+engine port-register skew           24.0 ps                    R-12
 ==================================  =========================  ==========
+
+The top's register groups are clocked within 0 to 20 ps of the engines'
+bank-port registers on both sides of each port (``make hier-clock``, R-14:
+request side +5.3 to +16.5 ps, return side +5.2 to +17.9 ps at SS and FF).
 
 The timing views of both levels carry the clock as ``min_clock_tree_path``
 and ``max_clock_tree_path`` of ``clk``, given for a rising edge in the next
-table (hand-off views of R-10 and R-08, section 12).
+table (hand-off views of R-10 and R-08, section 12; the views built from
+R-12 and R-14 were not read for this table).
 
 ======  ======================  ======================
 corner  ``lsd_top`` (ps)        ``lsd_engine`` (ps)
@@ -248,7 +251,7 @@ FF      324.3 to 614.3          143.8 to 199.3
 The port delays of section 4 count from the subsystem's mean register
 arrival, so the chip's tree must clock the QR unit's output registers and
 the decoder's input registers with the same insertion delay as the
-subsystem's registers (669.2 ps at SS in R-11). Any difference moves the
+subsystem's registers (649.6 ps at SS in R-14). Any difference moves the
 budgets by the same amount.
 
 Reset and start-up
@@ -306,9 +309,9 @@ sign-off workload at TT is given in the next table.
 ====================  ==============  =====
 block                 power           run
 ====================  ==============  =====
-``lsd_top``           278 mW          R-11
-of which engines      263.1 mW        R-10
-``lsd_engine``        32.9 mW         R-08
+``lsd_top``           278.9 mW        R-14
+of which engines      262.8 mW        R-14
+``lsd_engine``        32.8 mW         R-12
 ====================  ==============  =====
 
 Each SRAM is counted at 4 mW while active, as the specification assumes, so
@@ -335,8 +338,8 @@ rail is shared between the levels as given in the next table
 ===============  ==========  ==================================  =====
 level            limit       measured                            run
 ===============  ==========  ==================================  =====
-``lsd_engine``   0.8%        0.24%                               R-08
-``lsd_top``      2.2%        1.75% on VDD, 1.71% on VSS          R-11
+``lsd_engine``   0.8%        0.24% on VDD, 0.21% on VSS          R-12
+``lsd_top``      2.2%        1.75% on VDD, 1.71% on VSS          R-14
 ===============  ==========  ==================================  =====
 
 The drop figures rest on the power estimate above.
@@ -347,7 +350,7 @@ Scan
 The subsystem has 36 scan chains, shifted with ``scan_en`` high at 10 ns.
 Chain 4\ *e* + *k* is chain *k* of engine ``u_engine_e``, and chains 32 to
 35 are the top's own. They are given in the next table (own scan check on
-the final databases, R-08 and R-10).
+the final databases, R-08 and R-10; the top's chains again on R-14).
 
 ========  ==============  =============  ============  =============  ==============
 chains    content         flops          ``scan_in``   ``scan_out``   polarity
@@ -447,6 +450,15 @@ copies                      under 10 s       engine database 105 MB, GDS
                                              116 MB, GDS 126 MB, SPEF 42 MB
 ==========================  ===============  =================================
 
+``make handoff`` was run again on the final databases of R-12 (engine)
+and R-14 (top), in the working build with every stage up to date, and
+wrote the 36 views of the manifest at commit 6c1ce33: engine database
+100 MB, GDS 72 MB, SPEF 87 MB, LEF 82 kB, timing views 391 kB to 393 kB;
+top database 115 MB, GDS 122 MB, SPEF 38 MB, LEF 142 kB, netlists 2.4 MB
+and 14.0 MB, timing views 583 kB to 586 kB; each top timing view took 11
+to 12 s. The checks below were made on the trial's views of R-08 and R-10
+and were not repeated on these.
+
 The following was checked on the trial's views.
 
 #. Both netlists without supply pins are byte-identical to the final
@@ -484,32 +496,22 @@ Open items and estimates
 The items below stand in ``signoff/pending`` or were found in the hand-off
 trial.
 
-#. Top setup misses by 87.1 ps at SS on 3 endpoints into the response
-   register (``u_engine_7/bank_rd_data[168]`` to ``llr_data[168]``), and
-   hold by 23.8 ps at FF on 90 endpoints (R-11 after its ECO).
-#. 80 pins of the top exceed the 320 ps slew limit at SS, the worst at
-   749.9 ps on a clock net that crosses engine 6 (R-11).
-#. The top's port-register skew is 79.8 ps at SS against 62.5 ps, at the
-   response register on the east edge (R-11).
-#. Flat timing gives setup -66.5 ps and hold -12.0 ps at SS and hold
-   -41.4 ps at FF in func mode (R-11, ``make flat-timing``).
-#. The bank-port windows miss: the top's request registers are clocked
-   27 to 41 ps after the engines' input registers, and its return registers
-   12 to 98 ps after the engines' output registers (R-11,
-   ``make hier-clock``).
-#. The engine's utilization is 57.29% against 53%, raised by hold buffers
-   on scan paths (R-08).
-#. The top was closed against engine views from ``make engine-routed-views``,
-   whose clock-to-output arcs are 11.5 ps to 39.4 ps earlier than those of
-   the hand-off (section 12). Timed through the hand-off views, the top's
-   func setup at SS is -114.5 ps, against -97.1 ps flat and -90.8 ps at its
-   sign-off (R-10).
+#. One pin of the top exceeds the 320 ps slew limit: ``wire3131/A`` at
+   345.3 ps at SS and 342.3 ps at TT and FF (R-14). Its driver is a
+   repair buffer across an engine from its load.
+#. Top hold at FF passes with +1.7 ps (R-14, sign-off and flat timing),
+   a thin margin.
+#. The top's hand-off views of R-14 were written and listed in the
+   manifest, but were not compared with flat timing, as those of R-10
+   were in the trial above; the comparison of that trial stands for the
+   view scripts only.
 #. The views under-state an output with a long wire to its pin. At SS the
-   engine view gives ``scan_out[0]`` 456 ps at 10 fF, against 518.5 ps in
-   ``report_checks`` on the same database, whose path has 126 ps in the wire
-   from the chain's end buffer to the pin. The ``bank_rd_data`` outputs checked
-   were within 7 ps. Flat timing with the netlists and SPEF files does not
-   depend on the views.
+   engine view of R-08 gave ``scan_out[0]`` 456 ps at 10 fF, against
+   518.5 ps in ``report_checks`` on the same database, whose path had
+   126 ps in the wire from the chain's end buffer to the pin. The top now
+   puts a repeater at each engine output with a load more than 100 um
+   away, and flat timing with the netlists and SPEF files, which does not
+   depend on the views, passes at SS and FF in both modes (R-14).
 #. The shift views are written with ``scan_en`` free, so each arc covers the
    scan and the functional paths at that pin (section 2).
 #. The abstracts list the implant layers LVTN and LVTP among their

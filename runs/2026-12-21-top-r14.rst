@@ -232,8 +232,12 @@ signoff`` at a lower priority beside the runs above. The engine's stages
 and sign-off are done: its views, its final database and GDS came out
 bit-identical to R-12's, and ``SIGNOFF PASS lsd_engine`` (27 passed; the
 record check does not apply without ``--record``). The top's synthesis,
-floorplan, grid, placement and tree are done and its route was running
-at the time of this record. Its make was started from c29a819, which has
+floorplan, grid, placement and tree are done, the tree's database
+bit-identical to R-13's, and its route was running
+later; its route stage ended after 9,553 s with one violation, as R-13's
+did, but its database differs from R-13's (first router iterations 8,443,
+1,073, 645 violations against R-13's 6,952, 805, 543), so the release's
+top is a run of its own from the route on. Its make was started from c29a819, which has
 no fix stage; it is to be started again from the release commit once the
 route stage is done, so that the content stamps take the stages whose
 inputs did not change and run the ECO, fix, final and sign-off.
@@ -255,3 +259,11 @@ What failed and what is next
 - Hold repair in the fix stage could not lift 17 endpoints between 0 and
   8 ps above +4.5 ps at FF (RSZ-0064); the extraction read +1.7 ps. The
   margin that sign-off leaves is therefore thin at FF.
+
+Hand-off views
+==============
+
+``make handoff`` on the R-12 engine and the R-14 top, in the working build
+with every stage up to date, wrote the 36 views of the manifest (top
+timing views 11 to 12 s each). The views were not compared with flat
+timing on this run.

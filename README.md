@@ -167,7 +167,8 @@ Every open item stands in `signoff/pending` with its figure. In short:
 - Hold buffers: the engine needs 3,156 (R-08: 9,620) and the top 3,870
   (5,250), a third and three quarters of the earlier counts, not the
   tenth aimed at.
-- The release hand-off of the top and release 1.0 are not done; the
-  engine's hand-off views build (`make handoff-engine`).
+- `make handoff` builds all 36 views of both levels from the R-12 engine
+  and the R-14 top (`doc/integration.rst`); release 1.0 is not declared,
+  since the top is not signed off and the release run is not finished.
 - The engine's cell count is 1.6 times the specification's first estimate
   at every legal list length (`runs/2026-12-20-list-size.rst`).
