@@ -59,8 +59,15 @@ step_done figures_before
 
 # Margins: only what misses or nearly misses is touched. The hold margin
 # allows for the data nets routed again; the clock nets keep their wires.
-set fix_slew_margin   0
+set fix_slew_margin   10
 set fix_cap_margin    0
+# Loads whose slew at SS lies within this share of the limit, behind a
+# run longer than the strip spacing, get strip repeaters too. The full
+# reroute moves a long run's slew: in R-14 wire3131/A went from 309.2 ps
+# on the ECO's extraction to 345.3 ps after it, against 320 ps, while the
+# other long runs on the east strip moved by 0 to 9 ps
+# (runs/2026-12-22-top-r15.rst).
+set fix_strip_near    0.15
 set fix_setup_margin  2
 set fix_hold_margin   8
 # A bank-port side within this much of its window's edges is mended
@@ -147,6 +154,41 @@ source $::env(FLOW_DIR)/top/strip_repeaters.tcl
 lappend summary_lines {*}$strip_repeater_lines
 est::set_parasitics_src placement
 lappend summary_lines [format "%-36s %10d" nets_estimated_strip [estimate_changed_nets]]
+
+# A second pass takes the loads near the limit: the load list is read
+# from the timer's worst slews at the slow corner, over the limit less
+# fix_strip_near of it. Loads near their driver are left to the resizer
+# as in the first pass.
+proc strip_slew_loads {} {
+    set file [file join $::out_dir strip_slew_near.rpt]
+    report_check_types -max_slew -max_count 500 > $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set loads {}
+    set parsed 0
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\((VIOLATED|MET)\)} \
+                 $line match pin limit slew]} {
+            incr parsed
+            if {$slew < (1.0 - $::fix_strip_near) * $limit} continue
+            set iterm [$::block findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+    }
+    if {!$parsed} {
+        error "eco_fix: no slew line read from $file"
+    }
+    return [lsort -unique $loads]
+}
+set strip_repeater_lines {}
+strip_repeaters_run
+foreach line $strip_repeater_lines {
+    lappend summary_lines "near_$line"
+}
+lappend summary_lines [format "%-36s %10d" near_nets_estimated_strip [estimate_changed_nets]]
 step_done strip_repeaters
 
 # The resizer takes only what the strip step left over the limits: its
