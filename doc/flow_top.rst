@@ -397,9 +397,12 @@ averaged) or with either corner more than 6 ps from it, the number of
 whole pads that the distance asks, one either side and none are each
 tried with the two pads next to the root sized, and the nearest kept; the
 engines' clock pins are the reference and are not touched. Loads over
-slew get strip repeaters, the resizer then takes only what is left over
-the limits (no margin, so that it puts no new buffer across an engine),
-and hold is repaired in both modes with an 8 ps margin. Every signal net
+slew get strip repeaters, and a second pass of the strip step then takes
+the loads within 15% of their limit (over 272 ps at SS) behind runs
+longer than the strip spacing, since the stage's full reroute moves a
+long run's slew: in R-14 ``wire3131/A`` went from 309.2 ps to 345.3 ps.
+The resizer then takes what is left within 10% of the limits, and hold
+is repaired in both modes with an 8 ps margin. Every signal net
 but the unchanged clock nets is then routed again from its guides, as in
 the ECO; routing only the changed nets among kept wires left 2,012
 violations after the first pass for 121 changed nets in a trial on

@@ -21,14 +21,13 @@ three ``fakeram7_64x256`` SRAMs each. It runs from one clock, ``clk``, at
 formats and ordering rules are specified in the Vasteras-LSD Interface
 document.
 
-The engine is signed off (``SIGNOFF PASS lsd_engine``, R-12). The top is not
-signed off. On its latest routed database (R-14, after its ECO and fix
-stage) every sign-off check passes but electrical, where one pin is over
-the slew limit; the open items are listed in section 13. The figures below
-are those of R-12 and R-14 unless a row names an earlier run. The hand-off
-views were last built from the R-12 engine and the R-14 top (section 12).
-Closure runs of the top are going on, so every top figure is the present
-one with its run and will be refreshed.
+Both levels are signed off in the working build: ``SIGNOFF PASS
+lsd_engine`` on R-12 and ``SIGNOFF PASS lsd_top`` on R-15, after the top's
+ECO and fix stage; the open items are listed in section 13. The figures
+below are those of R-12 and R-15 unless a row names an earlier run. The
+hand-off views were last built from the R-12 engine and the R-15 top
+(section 12). Release 1.0, a sign-off of both levels from a clean
+checkout, is not declared: that run is not finished.
 
 Hand-off views
 ==============
@@ -214,31 +213,30 @@ clocks its column's two engines and the top's register groups that
 exchange data with them (Specification, section Clocking).
 
 The insertion delay and skew are given in the next table as published, at
-SS unless stated. The top's clocks check passes; the top as a whole is not
-signed off (section 13).
+SS unless stated. The top's clocks check passes (R-15).
 
 ==================================  =========================  ==========
 figure                              value                      run
 ==================================  =========================  ==========
-top clock latency, sign-off         649.6 ps; TT 513.0 ps,     R-14
-                                    FF 438.2 ps
-top clock skew, sign-off            68.3 ps                    R-14
-port-register skew                  46.0 ps; TT 36.1 ps,       R-14
-                                    FF 29.9 ps; limit 62.5 ps
-clock slew at TT                    43.3 ps (limit 60 ps)      R-14
+top clock latency, sign-off         649.5 ps; TT 512.9 ps,     R-15
+                                    FF 438.1 ps
+top clock skew, sign-off            68.3 ps                    R-15
+port-register skew                  46.2 ps; TT 36.3 ps,       R-15
+                                    FF 30.0 ps; limit 62.5 ps
+clock slew at TT                    43.3 ps (limit 60 ps)      R-15
 engine clock latency, sign-off      325.9 ps                   R-12
 engine clock skew, sign-off         55.7 ps                    R-12
 engine port-register skew           24.0 ps                    R-12
 ==================================  =========================  ==========
 
 The top's register groups are clocked within 0 to 20 ps of the engines'
-bank-port registers on both sides of each port (``make hier-clock``, R-14:
-request side +5.3 to +16.5 ps, return side +5.2 to +17.9 ps at SS and FF).
+bank-port registers on both sides of each port (``make hier-clock``, R-15:
+request side +5.2 to +16.4 ps, return side +5.1 to +17.7 ps at SS and FF).
 
 The timing views of both levels carry the clock as ``min_clock_tree_path``
 and ``max_clock_tree_path`` of ``clk``, given for a rising edge in the next
 table (hand-off views of R-10 and R-08, section 12; the views built from
-R-12 and R-14 were not read for this table).
+R-12 and R-15 were not read for this table).
 
 ======  ======================  ======================
 corner  ``lsd_top`` (ps)        ``lsd_engine`` (ps)
@@ -251,7 +249,7 @@ FF      324.3 to 614.3          143.8 to 199.3
 The port delays of section 4 count from the subsystem's mean register
 arrival, so the chip's tree must clock the QR unit's output registers and
 the decoder's input registers with the same insertion delay as the
-subsystem's registers (649.6 ps at SS in R-14). Any difference moves the
+subsystem's registers (649.5 ps at SS in R-15). Any difference moves the
 budgets by the same amount.
 
 Reset and start-up
@@ -309,8 +307,8 @@ sign-off workload at TT is given in the next table.
 ====================  ==============  =====
 block                 power           run
 ====================  ==============  =====
-``lsd_top``           278.9 mW        R-14
-of which engines      262.8 mW        R-14
+``lsd_top``           278.9 mW        R-15
+of which engines      262.8 mW        R-15
 ``lsd_engine``        32.8 mW         R-12
 ====================  ==============  =====
 
@@ -339,7 +337,7 @@ rail is shared between the levels as given in the next table
 level            limit       measured                            run
 ===============  ==========  ==================================  =====
 ``lsd_engine``   0.8%        0.24% on VDD, 0.21% on VSS          R-12
-``lsd_top``      2.2%        1.75% on VDD, 1.71% on VSS          R-14
+``lsd_top``      2.2%        1.75% on VDD, 1.71% on VSS          R-15
 ===============  ==========  ==================================  =====
 
 The drop figures rest on the power estimate above.
@@ -350,7 +348,7 @@ Scan
 The subsystem has 36 scan chains, shifted with ``scan_en`` high at 10 ns.
 Chain 4\ *e* + *k* is chain *k* of engine ``u_engine_e``, and chains 32 to
 35 are the top's own. They are given in the next table (own scan check on
-the final databases, R-08 and R-10; the top's chains again on R-14).
+the final databases, R-08 and R-10; the top's chains again on R-15).
 
 ========  ==============  =============  ============  =============  ==============
 chains    content         flops          ``scan_in``   ``scan_out``   polarity
@@ -398,6 +396,25 @@ func    1.25 ns   case analysis 0     as in section 4
 shift   10 ns     case analysis 1,    40% of the period at inputs, 50% at
                   free in the views   outputs
 ======  ========  ==================  =====================================
+
+The worst slack in ps at sign-off, on each level's extracted database with
+5% OCV, and in flat timing of the top with the eight engines' netlists and
+SPEF files (``make flat-timing``), is given in the next table (engine
+R-12, top R-15 with the R-12 engines).
+
+======  ======  ===================  ===================  ===================
+mode    corner  engine               top                  flat
+                setup / hold         setup / hold         setup / hold
+======  ======  ===================  ===================  ===================
+func    SS      +14.6 / +24.2        +40.0 / +27.6        +13.3 / +24.2
+func    TT      +324.8 / +13.1       +132.5 / +10.1       not run
+func    FF      +427.7 / +3.1        +190.5 / +1.2        +158.4 / +1.2
+shift   SS      +4,617.6 / +24.2     +4,415.0 / +27.6     +4,379.5 / +27.6
+shift   TT      +4,721.5 / +13.1     +4,507.5 / +10.1     not run
+shift   FF      +4,777.7 / +3.1      +4,565.5 / +1.2      +4,528.8 / +1.2
+======  ======  ===================  ===================  ===================
+
+TNS is 0 in every cell that was run.
 
 Engine port budgets
 ===================
@@ -451,12 +468,13 @@ copies                      under 10 s       engine database 105 MB, GDS
 ==========================  ===============  =================================
 
 ``make handoff`` was run again on the final databases of R-12 (engine)
-and R-14 (top), in the working build with every stage up to date, and
-wrote the 36 views of the manifest at commit 6c1ce33: engine database
+and R-15 (top), in the working build with every stage up to date, and
+wrote the 36 views of the manifest at commit 418ab71 (with the pending
+list's change not yet committed): engine database
 100 MB, GDS 72 MB, SPEF 87 MB, LEF 82 kB, timing views 391 kB to 393 kB;
 top database 115 MB, GDS 122 MB, SPEF 38 MB, LEF 142 kB, netlists 2.4 MB
 and 14.0 MB, timing views 583 kB to 586 kB; each top timing view took 11
-to 12 s. The checks below were made on the trial's views of R-08 and R-10
+to 15 s. The checks below were made on the trial's views of R-08 and R-10
 and were not repeated on these.
 
 The following was checked on the trial's views.
@@ -493,15 +511,15 @@ the database, and the netlist with supply pins was not run through LVS.
 Open items and estimates
 ========================
 
-The items below stand in ``signoff/pending`` or were found in the hand-off
-trial.
+``signoff/pending`` has no row. The items below were found in the
+closure runs or in the hand-off trial.
 
-#. One pin of the top exceeds the 320 ps slew limit: ``wire3131/A`` at
-   345.3 ps at SS and 342.3 ps at TT and FF (R-14). Its driver is a
-   repair buffer across an engine from its load.
-#. Top hold at FF passes with +1.7 ps (R-14, sign-off and flat timing),
+#. Release 1.0 is not declared: the sign-off of both levels from a clean
+   checkout is not finished. The views of section 12 come from the
+   working build's signed-off databases.
+#. Top hold at FF passes with +1.2 ps (R-15, sign-off and flat timing),
    a thin margin.
-#. The top's hand-off views of R-14 were written and listed in the
+#. The top's hand-off views of R-15 were written and listed in the
    manifest, but were not compared with flat timing, as those of R-10
    were in the trial above; the comparison of that trial stands for the
    view scripts only.
@@ -511,7 +529,7 @@ trial.
    126 ps in the wire from the chain's end buffer to the pin. The top now
    puts a repeater at each engine output with a load more than 100 um
    away, and flat timing with the netlists and SPEF files, which does not
-   depend on the views, passes at SS and FF in both modes (R-14).
+   depend on the views, passes at SS and FF in both modes (R-15).
 #. The shift views are written with ``scan_en`` free, so each arc covers the
    scan and the functional paths at that pin (section 2).
 #. The abstracts list the implant layers LVTN and LVTP among their

@@ -210,13 +210,23 @@ was written.
      - 0
      - n/a
      - 2026-12-21-top-r14.rst
+   * - R-15
+     - top
+     - fix stage with a second strip pass for long runs within 15% of the slew limit, on R-14's ECO database; final and sign-off (SIGNOFF PASS)
+     - +40.0 (extracted)
+     - 0
+     - +1.2 (FF, extracted)
+     - n/a
+     - 0
+     - 3,265
+     - 2026-12-22-top-r15.rst
    * - release
      - both
-     - clean checkout of c29a819: engine to sign-off (PASS, bit-identical to R-12), top through the tree; route running
+     - clean checkout of c29a819, taken to 418ab71 after the top's route: engine to sign-off (PASS, bit-identical to R-12); top route done (differs from R-13's), ECO running
      - see R-12
      - 0
      - see R-12
      - n/a
      - 0 (engine)
      - n/a
-     - 2026-12-21-top-r14.rst
+     - 2026-12-22-top-r15.rst

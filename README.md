@@ -12,10 +12,10 @@ every 4 cycles and returns its LLRs exactly *L* cycles later (170 to 320).
 
 ![Routed lsd_top](runs/lsd_top_final.png)
 
-Final top R-14, after its ECO and fix stage: engines in grey with their
+Final top R-15, signed off: engines in grey with their
 SRAMs in green, ingress and scheduler in red, request hops in the spine
 in orange, return chains in blue, response register in purple, clock,
-hold and repair buffers in grey (`runs/2026-12-21-top-r14.rst`). The
+hold and repair buffers in grey (`runs/2026-12-22-top-r15.rst`). The
 engine of record is pictured in `runs/lsd_engine_final.png` (its
 placement is that of R-08 and R-12).
 
@@ -24,29 +24,31 @@ placement is that of R-08 and R-12).
 The engine is **signed off**: `SIGNOFF PASS lsd_engine` on R-12 (28
 checks); the engine's own checks run on its final database pass
 (utilization, SLVT share, port-register clock, scan shift, four-state
-reset, bank access latency). The top is **not signed off**: on R-14's
-final database `signoff` passes every check but one, electrical, where
-one pin lies 25.3 ps over the 320 ps slew limit (`wire3131/A`, 345.3 ps
-at SS). Slack passes at every corner and mode (setup +38.5 ps at SS, hold
-+1.7 ps at FF), and so do the bank-port windows (`make hier-clock`, SS
-and FF) and flat timing (`make flat-timing`, both modes at SS and FF).
-R-14 took R-13's routed database through an ECO that estimates the nets
-it changes from placement and carries the extracted wire to the clock
-pads it adds, and then through a new fix stage that mends the windows
-without changing a tap net, puts strip repeaters on the loads still over
-slew and repairs hold, each time with every signal net but the unchanged
-clock nets routed again (`runs/2026-12-21-top-r14.rst`). The open pin
-stands in `signoff/pending`. The RTL is frozen at 25c0256. The next table
+reset, bank access latency). The top is **signed off**:
+`SIGNOFF PASS lsd_top` on R-15 (29 checks), with the bank-port windows
+(`make hier-clock`, SS and FF), flat timing (`make flat-timing`, both
+modes at SS and FF) and the top's own checks passing on the same
+database. R-15 took R-13's routed database through the ECO of R-14,
+which estimates the nets it changes from placement and carries the
+extracted wire to the clock pads it adds, and then through the fix
+stage, which mends the windows without changing a tap net, puts strip
+repeaters on the long runs over or within 15% of the slew limit and
+repairs hold, each time with every signal net but the unchanged clock
+nets routed again (`runs/2026-12-21-top-r14.rst`,
+`runs/2026-12-22-top-r15.rst`). `signoff/pending` has no row. Both levels
+were signed off in the working build; the release run from a clean
+checkout is not finished (below), so release 1.0 is not declared. The
+RTL is frozen at 25c0256. The next table
 gives the specification's targets against what was measured, with the
 run of each.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clock, func, engine | 1.25 ns at SS, 5% OCV | setup +14.6 ps SS, +324.8 TT, +427.7 FF; hold +24.2 ps SS, +13.1 TT, +3.1 FF (sign-off, extracted) | R-12, 0eff93b |
-| clock, func, top | 1.25 ns at SS, 5% OCV | setup +38.8 ps SS, +132.2 TT, +189.6 FF; hold +28.6 ps SS, +10.7 TT, +1.7 FF (sign-off, extracted); after the ECO alone hold -11.3 ps FF (12 endpoints) | R-14 final, aced8e1 |
-| clock, shift | 10 ns | engine setup +4,617.6 ps SS, hold +3.1 ps FF; top setup +4,378.7 ps SS (flat), hold as in func | R-12, R-14 final |
-| flat timing | as per level | func SS setup +13.0 ps, hold +24.2 ps; func FF +158.2 / +1.7 ps; shift SS +4,378.7 / +28.6 ps; shift FF +4,529.2 / +1.7 ps; PASS in every mode and corner | R-14 final with R-12, `make flat-timing` |
-| bank-port clock across the hierarchy | request side 0 to 20 ps after, return side 0 to 20 ps before the engine's port registers | every side within its window: SS +5.4 to +17.9 ps, FF +5.2 to +14.1 ps (own check PASS; R-13: 6 and 8 sides out) | R-14 final, `make hier-clock` |
+| clock, func, top | 1.25 ns at SS, 5% OCV | setup +40.0 ps SS, +132.5 TT, +190.5 FF; hold +27.6 ps SS, +10.1 TT, +1.2 FF; TNS 0 (sign-off, extracted) | R-15 final, 418ab71 |
+| clock, shift | 10 ns | engine setup +4,617.6 ps SS, hold +3.1 ps FF; top setup +4,415.0 ps SS (sign-off; +4,379.5 flat), hold as in func | R-12, R-15 final |
+| flat timing | as per level | func SS setup +13.3 ps, hold +24.2 ps; func FF +158.4 / +1.2 ps; shift SS +4,379.5 / +27.6 ps; shift FF +4,528.8 / +1.2 ps; PASS in every mode and corner | R-15 final with R-12, `make flat-timing` |
+| bank-port clock across the hierarchy | request side 0 to 20 ps after, return side 0 to 20 ps before the engine's port registers | every side within its window: SS +5.1 to +17.7 ps, FF +5.2 to +13.9 ps (own check PASS; R-13: 6 and 8 sides out) | R-15 final, `make hier-clock` |
 | vector rate | 4 cycles per vector | 4.00 | bench `test=workload`, 65670db |
 | output latency | at most 320, constant | 320 for every vector (max = min) | bench `test=workload`, 65670db |
 | bank access | 7 cycles, every engine | 7 (assertions, unit tests, `checks/bank_latency.sh`) | R-12 |
@@ -54,18 +56,20 @@ run of each.
 | cells at the top | 12,000 planned | 8,460 at synthesis | R-12b |
 | engine outline | fixed at freeze | die 123.66 x 195.21 um, core 119.34 x 190.89 um | R-12 |
 | engine utilization | 53% | 55.31% routed (own check PASS, band 50% to 56%; R-08: 57.29%) | R-12 |
-| hold buffers | well under a tenth of R-08's 9,620 (engine) and 5,250 (top) | engine 3,156 (2,738 tree, 352 route, 66 ECO); top 3,870 (3,825 tree, 45 ECO, none in the fix stage) | R-12, R-14 |
+| hold buffers | well under a tenth of R-08's 9,620 (engine) and 5,250 (top) | engine 3,156 (2,738 tree, 352 route, 66 ECO); top 3,870 (3,825 tree, 45 ECO, none in the fix stage) | R-12, R-15 |
 | top outline | about 4:3 | die 564.192 x 426.060 um (1.324), core 563.112 x 424.980 um | R-10 |
 | channels between engines | at most 12 um | 11.88 um widest | R-10 |
 | clock skew, engine | port registers within 5% of the period | 24.0 ps port skew, 55.7 ps skew, 325.9 ps insertion at SS | R-12 |
-| clock, top | trunk delay plus the engine's insertion; port registers within 62.5 ps | port skew 46.0 ps at SS, 36.1 TT, 29.9 FF; mean insertion 649.6 ps at SS (target about 645 ps; R-10: 856 ps); clock slew 43.3 ps at TT | R-14 final |
-| routing and DRC | no violation | engine R-12: 0 router, 0 DRC, LVS passed; top R-14 final: 0 router (fix stage), 0 DRC, LVS passed | R-12, R-14 final |
-| SLVT share | at most 32% per level | engine 0% of 50,952 cells (R-12); top 0.32% of 20,215 cells, SLVT being kept from logic by the flow (R-14 final) | R-12, R-14 final |
+| clock, top | trunk delay plus the engine's insertion; port registers within 62.5 ps | port skew 46.2 ps at SS, 36.3 TT, 30.0 FF; mean insertion 649.5 ps at SS (target about 645 ps; R-10: 856 ps); skew 68.3 ps; clock slew 43.3 ps at TT | R-15 final |
+| slew and capacitance, top | 320 ps, library capacitance | 0 pins over; worst slew 293.7 ps at SS, capacitance 10.3 fF (R-14: 1 pin at 345.3 ps) | R-15 final |
+| routing and DRC | no violation | engine R-12: 0 router, 0 DRC, LVS passed; top R-15 final: 0 router (fix stage), 0 DRC, LVS passed | R-12, R-15 final |
+| SLVT share | at most 32% per level | engine 0% of 50,952 cells (R-12); top 0.32% of 20,226 cells, SLVT being kept from logic by the flow (R-15 final) | R-12, R-15 final |
 | layers | engine M1-M6, top M7, M8-M9 power | engine up to M6 (sign-off routing) | R-12 |
-| static IR drop | 0.8% engine, 2.2% top | engine 0.24% VDD, 0.21% VSS (R-12); top 1.75% VDD, 1.71% VSS (R-14 final) | R-12, R-14 final |
+| static IR drop | 0.8% engine, 2.2% top | engine 0.24% VDD, 0.21% VSS (R-12); top 1.75% VDD, 1.71% VSS (R-15 final) | R-12, R-15 final |
 | mutants | 85% of 30, 70% of 20 in control | engine 86.7% and 85.0%; top 100% and 95.0% | R-08, R-10 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | R-08, R-10 |
-| sign-off | SIGNOFF PASS at both levels | engine PASS (28 checks, R-12; a clean build of c29a819 gave bit-identical views and final database and passed again); top R-14 final: 27 checks pass, slack fails on its stale pending row only (removed), electrical open on one pin (`wire3131/A`, 345.3 ps against 320 ps) | R-12, R-14 final |
+| sign-off | SIGNOFF PASS at both levels | engine PASS (28 checks, R-12; a clean build of c29a819 gave bit-identical views and final database and passed again); top PASS (29 checks, R-15 final) | R-12, R-15 final |
+| power | no target; activity from the workload | top 278.9 mW at TT, engines included (sign-off power) | R-15 final |
 
 Figures that rest on the SRAM's typical-only Liberty (every path through an
 SRAM) are estimates.
@@ -145,30 +149,34 @@ faulty input.
 
 ## Open
 
-Every open item stands in `signoff/pending` with its figure. In short:
+`signoff/pending` has no row: both levels pass `signoff` in the working
+build (engine R-12, top R-15). What is left:
 
-- Top slew: one pin, `wire3131/A`, at 345.3 ps against 320 ps (R-14
-  final). Its driver is a buffer that the ECO's resizer put across an
-  engine from its load; the load was under the limit on the ECO's
-  extraction, so the fix stage did not treat it, and that stage's full
-  reroute took it over. A second round of the fix stage on its own
-  output, with only the changed nets routed, stopped with signal 11 right
-  after its strip step in a scratch trial; the cause was not traced.
+- Release 1.0 is not declared. The release run (a clean checkout with its
+  own build folder, started at c29a819 and taken to the commit with the
+  fix stage's second strip pass after its route stage) has passed the
+  engine with views and final database bit-identical to R-12's; its top
+  has its own route (9,553 s, differing from R-13's) and was in the ECO
+  stage when this was written. Its top must pass `signoff` and the own
+  checks before the release is declared.
+- The stamps of the top's tree and route stages in the working build were
+  written by hand for R-14, after changes that leave those stages'
+  databases as they were (`runs/2026-12-21-top-r14.rst`); R-15 reuses
+  them. The release run builds every stage from its checkout.
+- Top hold at FF passes by +1.2 ps (R-15, sign-off and flat timing), on
+  scan hops that the fix stage's hold repair cannot lift above +4.5 ps
+  on its estimate (RSZ-0064).
 - Routing only the changed nets among kept wires does not converge on
   the top (2,012 violations after the first pass for 121 nets on R-13's
   ECO database), so the ECO and the fix stage each route every signal net
-  but the unchanged clock nets again (about 90 to 100 minutes at 14
-  threads).
-- The stamps of the top's tree and route stages were written by hand for
-  R-14, after changes that leave those stages' databases as they were
-  (`runs/2026-12-21-top-r14.rst`). The release run builds every stage
-  from a clean checkout; it has passed the engine (bit-identical views)
-  and reached the top's route, and is not finished.
+  but the unchanged clock nets again (about 95 minutes at 14 threads).
+  A second round of the fix stage on its own output, with only the
+  changed nets routed, stopped with signal 11 after its strip step in a
+  scratch trial of R-14; the cause was not traced.
 - Hold buffers: the engine needs 3,156 (R-08: 9,620) and the top 3,870
   (5,250), a third and three quarters of the earlier counts, not the
   tenth aimed at.
-- `make handoff` builds all 36 views of both levels from the R-12 engine
-  and the R-14 top (`doc/integration.rst`); release 1.0 is not declared,
-  since the top is not signed off and the release run is not finished.
+- `make handoff` builds all 36 views of both levels, last from the R-12
+  engine and the R-15 top (`doc/integration.rst`).
 - The engine's cell count is 1.6 times the specification's first estimate
   at every legal list length (`runs/2026-12-20-list-size.rst`).
