@@ -515,8 +515,9 @@ Open items and estimates
 closure runs or in the hand-off trial.
 
 #. Release 1.0 is not declared: the sign-off of both levels from a clean
-   checkout is not finished. The views of section 12 come from the
-   working build's signed-off databases.
+   checkout of 1913a68 is not finished (a first such run was lost with
+   its machine before the top's own checks ended). The views of
+   section 12 come from the working build's signed-off databases.
 #. Top hold at FF passes with +1.2 ps (R-15, sign-off and flat timing),
    a thin margin.
 #. The top's hand-off views of R-15 were written and listed in the

@@ -220,13 +220,23 @@ was written.
      - 0
      - 3,265
      - 2026-12-22-top-r15.rst
-   * - release
+   * - release (first)
      - both
-     - clean checkout of c29a819, taken to 418ab71 after the top's route: engine to sign-off (PASS, bit-identical to R-12); top route done (differs from R-13's), ECO running
+     - clean checkout of c29a819, taken to 418ab71 after the top's route and to 1913a68 before its sign-off: engine ``signoff --release`` PASS (29), top ``signoff`` PASS (29); the machine was replaced before the top's own checks and ``--release`` run ended, and build and logs were lost
      - see R-12
      - 0
      - see R-12
      - n/a
      - 0 (engine)
      - n/a
-     - 2026-12-22-top-r15.rst
+     - none (logs lost)
+   * - release (second)
+     - both
+     - ``make signoff`` from a clean checkout of 1913a68, begun 2026-12-22 14:14 UTC, running
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none yet

@@ -152,13 +152,19 @@ faulty input.
 `signoff/pending` has no row: both levels pass `signoff` in the working
 build (engine R-12, top R-15). What is left:
 
-- Release 1.0 is not declared. The release run (a clean checkout with its
-  own build folder, started at c29a819 and taken to the commit with the
-  fix stage's second strip pass after its route stage) has passed the
-  engine with views and final database bit-identical to R-12's; its top
-  has its own route (9,553 s, differing from R-13's) and was in the ECO
-  stage when this was written. Its top must pass `signoff` and the own
-  checks before the release is declared.
+- Release 1.0 is not declared. A first release run from a clean checkout
+  (started at c29a819, taken to 418ab71 after the top's route stage and
+  to 1913a68 before the top's sign-off) passed `signoff --release` on the
+  engine (29 checks, final database bit-identical to R-12's) and
+  `signoff` on the top (29 checks) on 2026-12-22, but its machine was
+  replaced before the top's own checks and its `--release` run had ended,
+  and its build folder and logs went with it, so none of its figures is
+  used here.
+  A second release run, `make signoff` from a clean checkout of 1913a68
+  with nothing changed between its stages, began on 2026-12-22 at 14:14
+  UTC; at about 7.5 hours from empty (of which the top's route, ECO and
+  fix stage take 6.4) it outlasts one working session and resumes from
+  its last finished stage where its build folder is kept.
 - The stamps of the top's tree and route stages in the working build were
   written by hand for R-14, after changes that leave those stages'
   databases as they were (`runs/2026-12-21-top-r14.rst`); R-15 reuses
