@@ -232,10 +232,10 @@ was written.
      - none (logs lost)
    * - release (second)
      - both
-     - ``make signoff`` from a clean checkout of 1913a68, begun 2026-12-22 14:14 UTC, running
-     - n/a
-     - n/a
-     - n/a
+     - ``make signoff`` from a clean checkout of 1913a68, begun 2026-12-22 14:14 UTC: engine ``signoff`` PASS (28) and ``signoff --release`` PASS (29) on the same build, setup and hold as R-12's; top route running
+     - +14.6 (engine)
+     - 0 (engine)
+     - +3.1 (engine, FF)
      - n/a
      - n/a
      - n/a

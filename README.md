@@ -162,9 +162,11 @@ build (engine R-12, top R-15). What is left:
   used here.
   A second release run, `make signoff` from a clean checkout of 1913a68
   with nothing changed between its stages, began on 2026-12-22 at 14:14
-  UTC; at about 7.5 hours from empty (of which the top's route, ECO and
-  fix stage take 6.4) it outlasts one working session and resumes from
-  its last finished stage where its build folder is kept.
+  UTC. Its engine passed `signoff` (28 checks) and `signoff --release`
+  (29 checks), with setup +14.6 ps and hold +3.1 ps as in R-12. At about
+  7.5 hours from empty (of which the top's route, ECO and fix stage take
+  6.4) the run outlasts one working session and resumes from its last
+  finished stage where its build folder is kept.
 - The stamps of the top's tree and route stages in the working build were
   written by hand for R-14, after changes that leave those stages'
   databases as they were (`runs/2026-12-21-top-r14.rst`); R-15 reuses
