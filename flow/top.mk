@@ -29,7 +29,9 @@ ENGINE_PORT_SLOW = $(ENGINE_LIB_SLOW:.lib=.port_clock)
 ENGINE_PORT_FAST = $(ENGINE_LIB_FAST:.lib=.port_clock)
 
 TOP_THREADS     ?= 8
-# The ECO routes the whole top again and runs alone
+# The route stage, the ECO and the fix stage each route the whole top and
+# run alone in make signoff
+TOP_ROUTE_THREADS ?= 14
 TOP_ECO_THREADS ?= 14
 TOP_ENV          = TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(BUILD_DIR) \
                    FLOW_DIR=$(FLOW_DIR) TOP_F=$(TOP_F) \
@@ -99,7 +101,7 @@ $(eval $(call top_stage,cts,$(FLOW_DIR)/top/cts.tcl $(FLOW_DIR)/top/clock_trunk.
 	$(TOP_OPENROAD) $(FLOW_DIR)/top/cts.tcl))
 
 $(eval $(call top_stage,route,$(FLOW_DIR)/top/route.tcl $(FLOW_DIR)/top/strip_repeaters.tcl $(TOP_SETTINGS) $(TOP_ENGINE) $(TOP_OUT)/4_cts.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT),5_route.odb,\
-	$(TOP_OPENROAD) $(FLOW_DIR)/top/route.tcl))
+	$(TOP_ENV) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(FLOW_DIR)/top/route.tcl))
 
 $(eval $(call top_stage,eco,$(FLOW_DIR)/top/eco_extract.tcl $(FLOW_DIR)/top/eco.tcl $(FLOW_DIR)/top/strip_repeaters.tcl $(FLOW_DIR)/top/strip_engine.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/top/clock_groups.tcl $(TOP_SETTINGS) $(TOP_ENGINE) $(TOP_OUT)/5_route.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT),5_2_eco.odb,\
 	{ $(TOP_OPENROAD) $(FLOW_DIR)/top/eco_extract.tcl && \
