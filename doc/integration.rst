@@ -21,13 +21,18 @@ three ``fakeram7_64x256`` SRAMs each. It runs from one clock, ``clk``, at
 formats and ordering rules are specified in the Vasteras-LSD Interface
 document.
 
-Both levels are signed off in the working build: ``SIGNOFF PASS
-lsd_engine`` on R-12 and ``SIGNOFF PASS lsd_top`` on R-15, after the top's
-ECO and fix stage; the open items are listed in section 13. The figures
-below are those of R-12 and R-15 unless a row names an earlier run. The
-hand-off views were last built from the R-12 engine and the R-15 top
-(section 12). Release 1.0, a sign-off of both levels from a clean
-checkout, is not declared: that run is not finished.
+This is release 1.0, commit 8a72a0c. ``make signoff`` from a clean
+checkout of it ended ``SIGNOFF PASS lsd_engine`` and ``SIGNOFF PASS
+lsd_top`` with every own check passing, and ``signoff run --release``
+passed at both levels (Vasteras-LSD run record "Release 1.0: make signoff
+from a clean checkout"). Its engine is R-12's, figure for figure. Its top followed R-13 to R-15
+and ended within 9 ps of R-15 (setup +31.2 ps at SS against +40.0, hold
++2.6 ps at FF against +1.2; port skew 45.9 ps against 46.2; IR and power
+unchanged to the tenth); a figure marked R-15 below is the working
+build's, and the README of the repository gives the release's. The open
+items are listed in section 13. The hand-off views were last built from
+the R-12 engine and the R-15 top of the working build, not from the
+release run's databases (section 12).
 
 Hand-off views
 ==============
@@ -514,10 +519,12 @@ Open items and estimates
 ``signoff/pending`` has no row. The items below were found in the
 closure runs or in the hand-off trial.
 
-#. Release 1.0 is not declared: the sign-off of both levels from a clean
-   checkout of 1913a68 is not finished (a first such run was lost with
-   its machine before the top's own checks ended). The views of
-   section 12 come from the working build's signed-off databases.
+#. The hand-off views of section 12 were built from the working build's
+   R-12 engine and R-15 top; ``make handoff`` was not run on the release
+   run's databases, whose top differs from R-15 by a few picoseconds.
+#. A ``make signoff`` from empty takes about 7.5 hours on a 15-core
+   machine, most of it in the top's three full detailed routes (route
+   stage, ECO and fix stage).
 #. Top hold at FF passes with +1.2 ps (R-15, sign-off and flat timing),
    a thin margin.
 #. The top's hand-off views of R-15 were written and listed in the

@@ -232,11 +232,21 @@ was written.
      - none (logs lost)
    * - release (second)
      - both
-     - ``make signoff`` from a clean checkout of 1913a68, begun 2026-12-22 14:14 UTC: engine ``signoff`` PASS (28) and ``signoff --release`` PASS (29) on the same build, setup and hold as R-12's; top route running
+     - ``make signoff`` from a clean checkout of 1913a68, begun 2026-12-22 14:14 UTC: engine ``signoff`` PASS (28) and ``signoff --release`` PASS (29) on the same build, setup and hold as R-12's; top route done (one router violation left for the ECO) when the session stopped; the machine was replaced, and build and logs were lost
      - +14.6 (engine)
      - 0 (engine)
      - +3.1 (engine, FF)
      - n/a
      - n/a
      - n/a
-     - none yet
+     - none (logs lost)
+   * - release 1.0
+     - both
+     - ``make signoff`` from a clean checkout of 8a72a0c, 2026-12-22 18:34 UTC on: engine and top ``signoff`` PASS (28, 29) and ``signoff --release`` PASS (29, 30), own checks PASS; engine figures equal to R-12's, top within 9 ps of R-15's
+     - +14.6 (engine), +31.2 (top)
+     - 0
+     - +3.1 (engine, FF), +2.6 (top, FF)
+     - n/a
+     - 0
+     - 3,265 (top)
+     - 2026-12-22-release-1.0.rst
