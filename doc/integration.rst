@@ -30,9 +30,9 @@ and ended within 9 ps of R-15 (setup +31.2 ps at SS against +40.0, hold
 +2.6 ps at FF against +1.2; port skew 45.9 ps against 46.2; IR and power
 unchanged to the tenth); a figure marked R-15 below is the working
 build's, and the README of the repository gives the release's. The open
-items are listed in section 13. The hand-off views were last built from
-the R-12 engine and the R-15 top of the working build, not from the
-release run's databases (section 12).
+items are listed in section 13. The hand-off views were last built by
+``make handoff`` on the release run's build (36 views; sizes in the run
+record), after the views of section 12.
 
 Hand-off views
 ==============
@@ -519,9 +519,8 @@ Open items and estimates
 ``signoff/pending`` has no row. The items below were found in the
 closure runs or in the hand-off trial.
 
-#. The hand-off views of section 12 were built from the working build's
-   R-12 engine and R-15 top; ``make handoff`` was not run on the release
-   run's databases, whose top differs from R-15 by a few picoseconds.
+#. The hand-off views of the release run were not compared with flat
+   timing, nor read by a tool other than OpenROAD.
 #. A ``make signoff`` from empty takes about 7.5 hours on a 15-core
    machine, most of it in the top's three full detailed routes (route
    stage, ECO and fix stage).

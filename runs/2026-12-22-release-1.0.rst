@@ -170,8 +170,12 @@ sign-off. Every check passed:
 What was not run
 ================
 
-- ``make handoff`` was not run on this build: the hand-off views were
-  last built from the R-12 engine and the R-15 top of the working build.
+- ``make handoff`` was run on this build after the sign-off (01:37 to
+  01:44 UTC) and wrote the 36 views of its manifest: engine database
+  96 MB, GDS 70 MB, SPEF 84 MB, LEF 81 kB, netlists 6.3 and 13 MB,
+  Liberty 383 kB to 385 kB; top database 110 MB, GDS 117 MB, SPEF 37 MB,
+  LEF 139 kB, netlists 2.3 and 14 MB, Liberty 570 kB to 572 kB. The
+  views were not compared with flat timing.
 - Flat timing was run at SS and FF only, not at TT.
 - make's second pass over the own checks, after the top's sign-off, had
   not ended when this record was written; the results above are those

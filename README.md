@@ -180,8 +180,8 @@ faulty input.
 - Hold buffers: the engine needs 3,156 (R-08: 9,620) and the top 3,870
   (5,250), a third and three quarters of the earlier counts, not the
   tenth aimed at.
-- `make handoff` builds all 36 views of both levels, last from the R-12
-  engine and the R-15 top of the working build; they were not built
-  from the release run's databases (`doc/integration.rst`).
+- `make handoff` builds all 36 views of both levels, last on the release
+  run's build (`runs/2026-12-22-release-1.0.rst`); they were not compared
+  with flat timing (`doc/integration.rst`).
 - The engine's cell count is 1.6 times the specification's first estimate
   at every legal list length (`runs/2026-12-20-list-size.rst`).
