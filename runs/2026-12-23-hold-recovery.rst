@@ -1,0 +1,161 @@
+..
+   ----------------------------------------------------------------------
+   2026-12-23-hold-recovery.rst
+   Hold buffers by class and their removal
+   ----------------------------------------------------------------------
+
+==========================================
+Hold recovery for release 1.1 (R-16, R-17)
+==========================================
+
+.. sectnum::
+
+Hold buffers of release 1.0 by class
+====================================
+
+``flow/hold_classes.tcl`` sorts the hold buffers of a tree-stage database
+by the endpoints that they serve. It was run on the tree-stage databases of
+the release 1.0 run (``4_cts.odb`` of both levels) with the scripts and
+constraints of 8a72a0c. From each buffer it follows the net forward through
+buffers, inverters and other hold buffers to register, SRAM, engine and port
+pins, and it takes the worst FF hold path through each endpoint's buffers
+with ``report_checks -format full_clock_expanded``. The requirement is the
+delay that the buffers must add for zero slack: capture less launch clock,
+plus the library hold, the uncertainty and the reconvergence credit, less the
+data delay without the buffers. The SDC refers port delays to the register
+nearest the mean clock arrival as the stage saw it, so each tree stage was
+repeated from its placed database up to that read, and the reference pin it
+picked was given to the script (``llr[131]$_DFF_P_/CLK`` in the engine,
+``south_chain[174]$_DFF_P_/CLK`` at the top). The sessions then reproduce
+the stages' summaries (engine hold +10.8 ps SS and +5.0 ps FF, setup
++2.0 ps SS; top hold +14.4 and +5.0 ps, setup +51.2 ps).
+
+The hold buffers are counted in the database. The resizer's RSZ-0032 line,
+from which the release record took its counts, restarts at zero after each
+insertion that the resizer takes back: the engine's tree stage holds 3,652
+buffers against 2,738 in its log, its route stage added 846 against 352,
+and the top's ECO 61 against 45. Release 1.0 therefore carried 4,564 hold
+buffers in each engine (``6_final.odb``) and 3,893 at the top, not 3,156 and
+3,870.
+
+The next table gives the classes at FF, which sets the hold slack at every
+endpoint of both levels. Each range is min / median / max in ps.
+
+=====================  =======  =========  ======================  ====================  ====================
+class                  buffers  endpoints  capture less launch     library hold          requirement
+=====================  =======  =========  ======================  ====================  ====================
+engine: SRAM inputs    2,052    521        18.7 / 30.1 / 37.2      50.0                  -9.8 / 31.8 / 75.7
+engine: bank port      1,132    256        24.7 / 29.7 / 36.9      4.4 / 5.0 / 6.7       12.0 / 32.9 / 40.8
+engine: scan (SI)      37       20         16.5 / 32.1 / 52.2      4.9 / 5.5 / 7.1       -3.2 / 6.8 / 47.7
+engine: ``scan_en``    6        22         24.8 / 27.8 / 27.9      2.0 / 3.7 / 4.5       3.3 / 11.8 / 24.7
+engine: other          425      357        19.6 / 39.2 / 56.1      3.5 / 5.0 / 6.3       -21.7 / 0.6 / 20.8
+top: spine hops        4        3          62.2 / 67.0 / 68.2      3.8 / 4.1 / 5.6       2.2 / 4.8 / 15.7
+top: return hops       0        0
+top: engine inputs     0        0
+top: ingress, sched.   3,813    536        44.8 / 67.7 / 76.5      2.4 / 4.8 / 7.0       1.0 / 68.9 / 79.4
+top: scan (SI)         8        7          55.6 / 64.4 / 69.6      -2.9 / 5.0 / 6.6      -2.2 / 7.7 / 15.5
+=====================  =======  =========  ======================  ====================  ====================
+
+The launch and capture clock arrivals at FF, as min / median / max in ps,
+are given in the next table. A port's launch is its reference register's
+early arrival.
+
+=====================  ======================  ======================  ===========
+class                  launch clock            capture clock           uncertainty
+=====================  ======================  ======================  ===========
+engine: SRAM inputs    187.7 / 194.7 / 206.1   223.3 / 224.9 / 225.5   30.0
+engine: bank port      191.9                   216.5 / 221.5 / 228.7   10.0
+engine: scan (SI)      180.9 / 190.3 / 202.3   208.3 / 226.3 / 236.5   10.0
+engine: ``scan_en``    191.9                   216.6 / 219.6 / 219.8   10.0
+engine: other          176.8 / 183.1 / 201.0   206.9 / 228.2 / 236.5   10.0
+top: spine hops        399.9 / 400.0 / 401.0   463.2 / 467.0 / 468.1   10.0
+top: ingress, sched.   399.0 / 400.4 / 405.7   445.2 / 468.1 / 477.0   10.0
+top: scan (SI)         390.4 / 404.4 / 409.2   459.9 / 467.4 / 471.8   10.0
+=====================  ======================  ======================  ===========
+
+The SRAM row rests on the SRAM's typical-only view and is an estimate; its
+uncertainty includes the 20 ps guard band of hold repair. Its 521 endpoints
+are 498 write-data pins, 18 address pins and 5 enables. The engine's other
+class is register to register, mostly ``load_chan`` into
+``u_search.spare_chan`` (160) and ``spare_chan`` into ``context_chan``
+(120). At the top, 3,768 of the 3,825 buffers, about seven per endpoint,
+stand on the ``chan_data`` and ``vec_data`` inputs into ``u_ingress``.
+Every top buffer came from the repair in ``func``; the repair in ``shift``
+found no violation. The hop-to-hop paths that the earlier records pointed
+to carry 4 buffers.
+
+On paths from ports the launch is the reference register's early arrival,
+and no common clock path is credited. The 0.95 and 1.05 derates make up
+about 43 ps of the top inputs' median 67.7 ps and about 21 ps of the
+engine bank port's 29.7 ps. The remaining offset is the capture registers'
+own lateness against the reference (about 25 ps at the top's west strip).
+
+Fixes judged at the tree stage (R-16)
+=====================================
+
+Each fix was tried on release 1.0's placed database of its level with
+``flow/cts.tcl`` or ``flow/top/cts.tcl``, at 4 threads. Hold buffers are
+the ``hold*`` instances of ``4_cts.odb``. The next table gives the trials
+in order; setup and hold are the stage's estimated WNS.
+
+=====  ================================================  ============  ========  ========  ================================
+trial  change                                            hold buffers  setup SS  hold FF   SRAM clock at SS (ps)
+=====  ================================================  ============  ========  ========  ================================
+1.0    release 1.0 engine                                3,652         +2.0      +5.0      369.6 to 375.4 (mean 355.7)
+e1     delay cells in hold repair                        1,326         +1.8      +4.9      369.6 to 375.4
+e2     e1, SRAM clock two levels above its leaf          1,182         +1.6      +4.9      330.4 to 335.1
+e3     three levels                                      1,159         +9.1      +4.5      307.7 to 320.4
+e4     four levels                                       1,177         +7.4      +4.6      292.1 to 309.0
+e5     five levels                                       1,034         +9.8      +4.5      259.8 to 277.1
+e6     six levels                                        1,117         +10.9     +4.5      214.3 to 259.1
+e7     seven levels                                      997           +7.2      +4.5      204.2 to 243.0
+e8     e5, bank input minimum delay 20 ps                804           +9.8      +4.6      259.8 to 277.1
+e9     e3, bank input minimum delay 20 ps                941           +9.1      +4.5      307.7 to 320.4
+e10    e6, bank input minimum delay 20 ps                1,038         +10.9     +4.2      214.3 to 259.1
+e11    e7, bank input minimum delay 20 ps                845           +7.2      +4.5      204.2 to 243.0
+1.0    release 1.0 top                                   3,825         +51.2     +5.0
+t1     delay cells in hold repair                        1,087         +51.2     +5.4
+=====  ================================================  ============  ========  ========  ================================
+
+The delay cells (``HB4xp67_ASAP7_75t_L``, about 30 ps at FF against 11 ps
+for a ``BUFx2_ASAP7_75t_L``) cut the count by about a factor of three at
+both levels without moving setup, because one cell serves where a chain of
+buffers stood. The resizer takes the buffer with the most delay per area
+once they are free, and they are freed only around hold repair.
+
+Taking the SRAM clock further up the tree moves the SRAMs ahead of the
+registers that write them, and the write pins' class fell from 531 buffers
+(e1) to 190 (e5) and 105 (e7). The levels above five reach nets far from
+the SRAM, whose wire spreads the three SRAMs by up to 45 ps, and the total
+did not fall in step, because the register classes moved by as much from
+run to run. Five levels were kept. The register arrivals span 332.1 to
+387.8 ps at SS in every trial, so the added load on the upper net did not
+move the registers below it.
+
+The bank input minimum of 20 ps (derived in the specification's Clocking
+section) removed the second half of each bank-port chain: the trial with
+five levels went from 1,034 to 804. The budget is now held at the top by
+``make flat-timing``, which fails when any engine's bank inputs change
+earlier after its mean clock than the budget. On release 1.0's databases
+the earliest change was 25.2 ps (``u_engine_4``), and the check failed on
+a copy of the engine SDC with a budget of 30 ps.
+
+With e8's settings the tree stage of the engine has the classes of the next
+table (``flow/hold_classes.tcl`` on the R-17 engine's ``4_cts.odb``, with
+the reference pin picked on the finished tree; figures at FF in ps, min /
+median / max).
+
+=====================  =======  =========  ======================  ====================
+class                  buffers  endpoints  capture less launch     requirement
+=====================  =======  =========  ======================  ====================
+SRAM inputs            190      190        -33.6 / -20.8 / -19.3   -3.2 / 10.8 / 14.5
+bank port              257      256        32.4 / 37.4 / 44.6      -5.9 / 18.6 / 27.2
+scan (SI)              22       20         15.7 / 34.1 / 46.8      -3.6 / 6.4 / 42.7
+``scan_en``            7        96         30.4 / 35.3 / 37.9      -6.9 / 2.9 / 29.8
+other                  328      372        19.6 / 39.3 / 56.1      -23.3 / -1.5 / 16.5
+total                  804      934
+=====================  =======  =========  ======================  ====================
+
+Every class now takes about one delay cell per endpoint. The SRAM row is
+one bank whose write data is launched behind a clock gate about 20 ps after
+its SRAM's clock; it is an estimate, as above.
