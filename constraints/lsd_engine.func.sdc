@@ -26,12 +26,16 @@ source [file join [file dirname [info script]] lsd_engine.common.sdc]
 
 # Budgets for a hop register in the spine or the outer strip at most one
 # engine column away (Vasteras-LSD Flow, section 4)
-set bank_inputs [get_ports {rst_n bank_wr_en bank_wr_sel[*] bank_wr_addr[*] \
+set bank_inputs [get_ports {bank_wr_en bank_wr_sel[*] bank_wr_addr[*] \
                             bank_wr_data[*] bank_rd_en bank_rd_addr[*]}]
 set bank_outputs [get_ports {bank_rd_data[*]}]
 
+# A request hop changes its output no earlier than 20 ps after the
+# engine's mean clock arrival at FF (Vasteras-LSD Specification, Clocking)
 set_input_delay  {*}$outside -max 600 $bank_inputs
-set_input_delay  {*}$outside -min 0   $bank_inputs
+set_input_delay  {*}$outside -min 20  $bank_inputs
+set_input_delay  {*}$outside -max 600 [get_ports rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 set_output_delay {*}$outside -max 600 $bank_outputs
 set_output_delay {*}$outside -min 0   $bank_outputs
 

@@ -31,7 +31,12 @@ set shift_inputs [get_ports {scan_en scan_in[*] rst_n bank_wr_en bank_wr_sel[*] 
                              bank_rd_addr[*]}]
 set shift_outputs [get_ports {scan_out[*] bank_rd_data[*]}]
 
+set shift_bank_inputs [get_ports {bank_wr_en bank_wr_sel[*] bank_wr_addr[*] \
+                                  bank_wr_data[*] bank_rd_en bank_rd_addr[*]}]
+
+# Request hops as in the functional mode
 set_input_delay  {*}$outside -max [expr {0.40 * $shift_period}] $shift_inputs
-set_input_delay  {*}$outside -min 0 $shift_inputs
+set_input_delay  {*}$outside -min 0 [get_ports {scan_en scan_in[*] rst_n}]
+set_input_delay  {*}$outside -min 20 $shift_bank_inputs
 set_output_delay {*}$outside -max [expr {0.50 * $shift_period}] $shift_outputs
 set_output_delay {*}$outside -min 0 $shift_outputs

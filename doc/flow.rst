@@ -155,12 +155,27 @@ engine: share left after the budget             610          610
 engine: worst port path after placement         158          254
 =============================================== ============ ============
 
-The minimum delays are 0 ps on both sides. The top's earliest input arrival is
-the fast clock-to-output of a hop register plus at least one repeater, which
-is above 0, so the engine repairs hold at its inputs against 0 and gets no
-credit from the top. The engine's earliest output change is its output
-register's clock-to-output, so an output minimum of 0 leaves the hold check at
-the return hop register to the top. In shift mode every port uses 40% of the
+The minimum input delay of the data, address and enable inputs is 20 ps in
+both modes. A request hop register is clocked 0 to 20 ps after the engine's
+input registers (Vasteras-LSD Specification, section Clocking), which lie
+within a few ps of the engine's mean at FF, and its output is the ``QN`` of
+an ``SDFHx1_ASAP7_75t_L`` followed by an inverter, about 55 ps at FF with the
+early derate. The flat timing of release 1.0 at FF put the earliest change
+at any engine input 25.2 ps after that engine's mean clock arrival
+(``u_engine_4``, from a hop whose group is clocked early against the
+midpoint by the 5% derate), and between 25 and 65 ps at the other seven
+engines. The engine's own hold analysis places the same change at its
+reference register's early arrival, about 9 ps before the mean at FF, plus
+the budget. ``make flat-timing`` fails when any engine's bank inputs change
+less than the budget after its mean, in both modes at SS and FF, and it
+times every hold path through the engine inputs. The
+minimum of 0 ps with which release 1.0 was built assumed a hop with no
+clock-to-output and no wire, and cost 1,132 of the tree stage's hold buffers at the
+engine's inputs (runs/2026-12-23-hold-recovery.rst). ``rst_n``, ``scan_en``
+and ``scan_in`` keep a minimum of 0 ps, and the outputs too. The engine's
+earliest output change is its output register's clock-to-output, so an
+output minimum of 0 leaves the hold check at the return hop register to the
+top. In shift mode every port uses 40% of the
 10 ns period as input delay and 50% as output delay, as the specification
 sets for the scan ports.
 
@@ -179,7 +194,8 @@ item                    func                         shift
 ``scan_en``             case analysis 0              case analysis 1
 input delay ``-max``    600 ps                       4,000 ps (40%)
 output delay ``-max``   600 ps                       5,000 ps (50%)
-delays ``-min``         0 ps                         0 ps
+input delay ``-min``    20 ps (bank), 0 ps (others)  20 ps (bank), 0 ps (others)
+output delay ``-min``   0 ps                         0 ps
 ======================= ============================ ============================
 
 Both modes set 40 ps setup and 10 ps hold uncertainty, a
@@ -666,9 +682,16 @@ the M4 to M6 wires that it gets, so the estimate is set to M5. The tree
 builder would put the three SRAMs on a macro tree of their own, clocked ahead
 of the registers. Their ``clk`` pins are therefore disconnected before the
 tree is built. Afterwards each bank gets a ``BUFx12_ASAP7_75t_L`` of its own,
-placed west of its halo at the height of its clock pin and fed from the input
-net of the register tree's leaf buffer nearest to that pin, so that the SRAM
-is clocked with the registers around it. In a first trial the SRAM pin was put
+placed west of its halo at the height of its clock pin and fed from the tree
+net five levels above the register tree's leaf buffer nearest to that pin.
+The SRAMs are then clocked 80 to 95 ps before the mean register at SS and
+40 to 60 ps before it at FF, which takes most of the 50 ps hold requirement
+of their write pins (plus the 20 ps guard band below) out of the clock. The
+write paths into the SRAMs had 439 ps of setup to spare at SS, and the read
+paths out of them gain what the write paths lose. Fed at the leaf's input,
+as in release 1.0, the SRAMs were clocked about 15 ps after the mean at SS,
+and their write pins took 1,960 of the tree stage's 3,652 hold buffers
+(runs/2026-12-23-hold-recovery.rst). In a first trial the SRAM pin was put
 on the leaf net itself, and its 25 fF made the registers on that leaf late
 enough to need hold buffers at the bank port. The tree builder's dummy loads
 are ``CKINVDC`` cells, which it finds in no LEF while two corners are loaded
@@ -688,10 +711,20 @@ and end flip-flops, with the leaf groups in the order of a walk of the
 tree and the later leaf first among siblings, because a link between
 leaves that meet far up the tree fails hold even at zero skew. A repair of
 slew follows, since a new link can overload a flip-flop's output. On the
-engine this cut the tree stage's hold buffers from 8,527 to 2,738
-(runs/2026-12-21-scan-reorder.rst). Setup is repaired with ``scan_en`` held at 0 as in the SDC.
+engine this cut the tree stage's hold buffers from 8,527 to 2,738 as the
+resizer's RSZ-0032 lines count them (runs/2026-12-21-scan-reorder.rst).
+Those lines undercount on the engine: the tree stage of release 1.0
+holds 3,652 instances that hold repair inserted, against 2,738 in its
+log, so hold buffers are counted in the database from release 1.1 on. Setup is repaired with ``scan_en`` held at 0 as in the SDC.
 Hold is repaired with ``scan_en`` free, so that the scan paths into ``SI`` are
-repaired too, and setup is then checked again with ``scan_en`` held. Held
+repaired too, and setup is then checked again with ``scan_en`` held. Hold
+repair alone may use the kit's delay cells ``HB1xp67`` to ``HB4xp67``, which
+the platform's ``*xp*`` pattern keeps out of mapping and repair because of
+their weak drive. The resizer takes the cell with the most delay per area,
+``HB4xp67_ASAP7_75t_L`` (about 30 ps at FF, against 11 ps for a
+``BUFx2_ASAP7_75t_L``, for 1.4 times its area), so one cell serves where a
+chain of three buffers stood. Every stage's slew check and sign-off's
+electrical check judge their outputs. Held
 free for setup, ``scan_en`` put 600 ps of input delay and its buffer tree in
 front of every ``SE`` pin at the functional period (745 ps of negative
 slack), a budget that applies only in shift mode at 10 ns.

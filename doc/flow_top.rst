@@ -306,7 +306,14 @@ the tree is built. Setup is repaired in ``func`` mode. Hold is repaired in
 ``func`` and then in ``shift`` mode, each with its own SDC. Left free of its
 case analysis instead, ``scan_en`` with its 500 ps input delay fails setup at
 every ``SE`` pin by up to 2 ns, and hold repair then refuses every path
-behind it. Most hold buffers go to scan paths between registers on different leaves.
+behind it. Hold repair may use the kit's delay cells ``HB1xp67`` to
+``HB4xp67`` at every stage, as in the engine. In release 1.0, 3,772 of the
+tree stage's 3,825 hold buffers stood on the west data inputs into the
+ingress's input registers, whose minimum input delay of 0 counts from the
+register nearest the top's mean while those registers are clocked later,
+with the 5% derate on about 500 ps of tree on both sides and no common-path
+credit between a reference pin and a register. With the delay cells the
+same tree stage placed 1,087 (runs/2026-12-23-hold-recovery.rst).
 
 Route
 =====
@@ -402,7 +409,11 @@ the loads within 15% of their limit (over 272 ps at SS) behind runs
 longer than the strip spacing, since the stage's full reroute moves a
 long run's slew: in R-14 ``wire3131/A`` went from 309.2 ps to 345.3 ps.
 The resizer then takes what is left within 10% of the limits, and hold
-is repaired in both modes with an 8 ps margin. Every signal net
+is repaired in both modes with an 8 ps margin. An endpoint that hold
+repair leaves within the margin (RSZ-0064, as ``u_scheduler.line_next[86]``
+at +2.6 ps at FF in release 1.0) gets one delay cell at its pin, the
+smallest of ``HB1xp67`` to ``HB4xp67`` that covers what it lacks at FF
+and fits its setup slack at SS. Every signal net
 but the unchanged clock nets is then routed again from its guides, as in
 the ECO; routing only the changed nets among kept wires left 2,012
 violations after the first pass for 121 changed nets in a trial on

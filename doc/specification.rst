@@ -476,10 +476,19 @@ other, nearest column  every other top register and the configuration
                        clock gate (ingress, scheduler)
 =====================  ====================================================
 
-The engine's port budgets assume data that changes no earlier than the
-engine's own mean register clock (minimum input delay 0), and the top's
-paths to and from the engines are short. The windows at each bank port are
-therefore one-sided. The request-side groups are clocked 0 to 20 ps after
+The engine's port budgets assume that data at its bank inputs changes no
+earlier than 20 ps after the engine's own mean register clock (minimum
+input delay 20 ps), and that its outputs may change at that clock (minimum
+output delay 0). The input minimum follows from the windows below. A
+request register of the top is clocked no earlier than the engine's input
+registers, which lie within a few ps of the engine's mean at FF, and its
+output is a flip-flop's inverted output and an inverter, about 55 ps at
+FF. With the 5% derate on the top's clock path, the earliest change that
+flat timing of release 1.0 measured at any engine input was 25.2 ps after
+that engine's mean at FF. The flat timing check holds the top to the
+budget: it fails when any engine's bank inputs change earlier than that.
+The top's paths to and from the engines are short. The windows at each
+bank port are therefore one-sided. The request-side groups are clocked 0 to 20 ps after
 the engine's input registers at the bank port and the return-side groups
 0 to 20 ps before the engine's output registers, at SS and at FF. Each
 engine pin and group root is padded at its tap with delay buffers, and the

@@ -94,9 +94,32 @@ if {![llength $leaves]} {
 }
 
 # Each SRAM gets a buffer of its own beside the leaf buffer nearest to its
-# clock pin, fed from that buffer's input, so that it is clocked with the
-# registers there. Hung on the leaf net itself, its 25 fF pin delayed the
-# leaf's registers by about 50 ps.
+# clock pin, fed from the tree sram_clock_levels levels above that leaf.
+# Hung on the leaf net itself, its 25 fF pin delayed the leaf's registers
+# by about 50 ps. Fed at the leaf's input (one level), the SRAMs were
+# clocked 15 ps after the mean register at SS, and their 50 ps hold took
+# over half of the engine's hold buffers, while the write paths into them
+# had 439 ps of setup to spare. Five levels up they are clocked 80 to
+# 95 ps before the mean at SS.
+set sram_clock_levels 5
+
+proc tree_net_above {driver levels} {
+    set net [[$driver findITerm A] getNet]
+    for {set level 1} {$level < $levels} {incr level} {
+        set above ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set above [$iterm getInst]
+            }
+        }
+        if {$above eq ""} {
+            break
+        }
+        set net [[$above findITerm A] getNet]
+    }
+    return $net
+}
+
 set buffer_master [[ord::get_db] findMaster $clock_buffer]
 foreach pin $sram_clock_pins {
     set sram [$pin getInst]
@@ -118,7 +141,7 @@ foreach pin $sram_clock_pins {
     set buffer [odb::dbInst_create $block $buffer_master ${name}_clkbuf]
     set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm A] connect [tree_net_above $nearest $sram_clock_levels]
     [$buffer findITerm Y] connect $net
     $pin connect $net
     set halo [expr {round(($macro_halo + 1.0) * $dbu)}]
@@ -196,7 +219,9 @@ repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 # because the 600 ps budget of scan_en applies in shift mode at 10 ns.
 unset_case_analysis [get_ports scan_en]
 sram_hold_guard 1
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 40
+set_dont_use $hold_cells
 sram_hold_guard 0
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0

@@ -123,12 +123,15 @@ step_done repair_design
 # FF, 6.5 ps below the margin that repair had kept on global-route
 # parasitics. Hold is repaired again on the extracted parasitics with the
 # route stage's margin and scan enable free, as at the route stage. Setup
-# is only checked.
-set eco_hold_margin 5
+# is only checked. In release 1.0 a margin of 5 ps left +3.1 ps at FF
+# after the ECO's routing (sign-off), so it is 8 ps.
+set eco_hold_margin 8
 
 unset_case_analysis [get_ports scan_en]
 sram_hold_guard 1
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_cells
 sram_hold_guard 0
 set_case_analysis 0 [get_ports scan_en]
 step_done repair_hold

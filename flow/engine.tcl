@@ -35,6 +35,12 @@ set dont_use_logic      {*x1p*_ASAP7* *xp*_ASAP7*}
 set dont_use_registers  {DFFHQx4_ASAP7_75t_* SDF* ICG*}
 set dont_use_cells      [concat $dont_use_logic $dont_use_registers]
 
+# The kit's delay cells fall under the platform's *xp* pattern, which
+# keeps the weak x0.33 and x0.67 drives out of logic and repeaters. Hold
+# repair alone takes them: an HB4xp67 gives about 30 ps at FF where a
+# BUFx2 gives 11, for 1.4 times its area.
+set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------

@@ -63,7 +63,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 sram_hold_guard 1
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use $hold_cells
 sram_hold_guard 0
 set_case_analysis 0 [get_ports scan_en]
 

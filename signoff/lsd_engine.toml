@@ -38,7 +38,7 @@ sdc  = ["constraints/lsd_engine.shift.sdc"]
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.600]
+input_ns  = [0.020, 0.600]
 output_ns = [0.0, 0.600]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10
@@ -46,7 +46,7 @@ load_ff   = 10
 [[timing.port]]
 name       = "*"
 modes      = ["shift"]
-input_pct  = [0.0, 40.0]
+input_pct  = [0.2, 40.0]
 output_pct = [0.0, 50.0]
 driver     = "BUFx2_ASAP7_75t_L"
 load_ff    = 10

@@ -121,10 +121,12 @@ repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 # Hold is repaired in each mode in turn. With scan_en merely left free,
 # its 500 ps input delay fails setup at every SE pin by up to 2 ns, and
 # hold repair then refuses every path behind it.
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 40
 read_sdc $::env(TOP_SDC_SHIFT)
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 40
 read_sdc $::env(TOP_SDC_FUNC)
+set_dont_use $hold_cells
 repair_timing -setup -setup_margin 0
 
 detailed_placement

@@ -299,10 +299,12 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 step_done repair_setup
 
 # Hold is repaired in each mode in turn, as after the tree
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 read_sdc $::env(TOP_SDC_SHIFT)
 repair_timing -hold -hold_margin $eco_hold_margin
 read_sdc $::env(TOP_SDC_FUNC)
+set_dont_use $hold_cells
 step_done repair_hold
 
 # ----------------------------------------------------------------------
@@ -410,8 +412,15 @@ step_done global_route
 # Their wires go only after the incremental global route, which otherwise
 # took every net without wires for a changed one (R-12b: over 25 minutes
 # on one thread against 222 s).
+# TOP_ECO_ROUTE=changed keeps the other nets' wires and routes only the
+# changed nets, on the router's own schedule to its end.
+set eco_route_scope [expr {[info exists ::env(TOP_ECO_ROUTE)] ? $::env(TOP_ECO_ROUTE) : "all"}]
+if {$eco_route_scope ni {all changed}} {
+    error "eco: TOP_ECO_ROUTE must be all or changed, not $eco_route_scope"
+}
 set all_nets 0
 foreach net [$block getNets] {
+    if {$eco_route_scope ne "all"} break
     if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"
         && ![dict exists $reroute [$net getName]]} {
         odb::dbWire_destroy [$net getWire]
@@ -419,7 +428,7 @@ foreach net [$block getNets] {
         incr all_nets
     }
 }
-puts "eco: wires of $all_nets further nets removed, to be routed again"
+puts "eco: wires of $all_nets further nets removed, to be routed again ($eco_route_scope)"
 lappend summary_lines [format "%-36s %10d" nets_routed_again_all $all_nets]
 
 # New and resized cells moved in the legalization: their nets are
@@ -440,8 +449,10 @@ global_connect
 check_placement -verbose
 
 # Detailed routing of every signal net, on the router's own schedule
-# (flow/eco_route.tcl)
-set eco_router stock
+# (flow/eco_route.tcl). With the other nets' wires kept, the stock
+# schedule's first iteration rips up and routes every net in each window
+# again, so the changed nets alone take repair passes instead.
+set eco_router [expr {$eco_route_scope eq "all" ? "stock" : "passes"}]
 source $::env(FLOW_DIR)/eco_route.tcl
 step_done detailed_route
 

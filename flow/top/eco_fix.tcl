@@ -201,10 +201,62 @@ step_done repair_design
 repair_timing -setup -setup_margin $fix_setup_margin -repair_tns 100
 step_done repair_setup
 
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $fix_hold_margin
 read_sdc $::env(TOP_SDC_SHIFT)
 repair_timing -hold -hold_margin $fix_hold_margin
 read_sdc $::env(TOP_SDC_FUNC)
+set_dont_use $hold_cells
+
+# Endpoints that hold repair leaves within the margin (RSZ-0064) get one
+# delay cell at the pin, the smallest that covers what they lack at FF
+# and still fits their setup slack at SS. In release 1.0 repair left
+# u_scheduler.line_next[86]/D at +2.6 ps, a shift register whose two
+# flip-flops hang on the "other" groups of columns 0 and 1.
+set pad_cells {
+    HB1xp67_ASAP7_75t_L 11 22
+    HB2xp67_ASAP7_75t_L 17 36
+    HB3xp67_ASAP7_75t_L 23 52
+    HB4xp67_ASAP7_75t_L 30 70
+}
+set hold_pads 0
+foreach mode {func shift} {
+    read_sdc $::env(TOP_SDC_[string toupper $mode])
+
+    # Paths go stale at the first insertion, so the endpoints are read first
+    set short {}
+    foreach path [find_timing_paths -path_delay min -corner FF -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max $fix_hold_margin] {
+        set pin [get_property $path endpoint]
+        lappend short [get_full_name $pin] [expr {$fix_hold_margin - [get_property $path slack]}]
+    }
+
+    foreach {name lack} $short {
+        set pin [sta::find_pin $name]
+        set setup [get_property [lindex [find_timing_paths -path_delay max -corner SS -to $pin] 0] slack]
+        set chosen ""
+        foreach {cell fast slow} $pad_cells {
+            if {$fast >= $lack && $slow < $setup - $fix_setup_margin} {
+                set chosen $cell
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            puts "eco_fix: no delay cell fits $name (hold lacks [format %.1f $lack] ps, setup [format %.1f $setup] ps)"
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        lassign [$inst getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $chosen -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name hold_pad_$hold_pads -net_name hold_pad_net_$hold_pads
+        puts "eco_fix: $chosen at $name ($mode, hold lacked [format %.1f $lack] ps)"
+        incr hold_pads
+    }
+}
+read_sdc $::env(TOP_SDC_FUNC)
+lappend summary_lines [format "%-36s %10d" hold_pads $hold_pads]
 step_done repair_hold
 
 legalize_changed

@@ -80,10 +80,12 @@ repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 # rerouting the crowded spine. Hold is repaired after the tree and checked
 # again on the extracted top.
 if {$route_hold_repair} {
+    unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $route_hold_margin
     read_sdc $::env(TOP_SDC_SHIFT)
     repair_timing -hold -hold_margin $route_hold_margin
     read_sdc $::env(TOP_SDC_FUNC)
+    set_dont_use $hold_cells
 }
 
 global_route -start_incremental
