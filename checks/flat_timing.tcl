@@ -26,6 +26,69 @@ set hold_tns         [ps [sta::total_negative_slack_cmd min]]
 set hold_violations  [sta::endpoint_violation_count min]
 puts "timing update took [expr {[clock seconds] - $start}] s"
 
+# ----------------------------------------------------------------------
+# Bank-port input budget
+# ----------------------------------------------------------------------
+
+# The engine repairs hold at its bank inputs against the minimum input
+# delay of its SDC, counted from its mean clock arrival. The earliest
+# change at each engine's bank inputs, taken at the drivers' outputs
+# (earlier than at the pins by the wire), must lie that far after the
+# mean of the engine's register clock arrivals.
+set engine_sdc [file join $repo_dir constraints lsd_engine.$flat_mode.sdc]
+set channel [open $engine_sdc]
+set engine_sdc_text [read $channel]
+close $channel
+if {![regexp {set_input_delay\s+\{\*\}\$outside\s+-min\s+([0-9.]+)\s+\$(shift_)?bank_inputs} \
+         $engine_sdc_text -> bank_min_ps]} {
+    check_fail "no minimum input delay of the bank inputs found in $engine_sdc"
+}
+
+set budget_lines [format "%-12s %10s %12s %12s %10s  %s" engine registers mean_ps earliest_ps offset_ps pin]
+set budget_worst ""
+foreach engine $engines {
+    set times {}
+    foreach pin [get_pins -of_objects [get_cells $engine/* -filter "ref_name =~ SDF*"] -filter "name == CLK"] {
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq ""} continue
+        lappend times [expr {($early + $late) / 2.0}]
+    }
+    if {![llength $times]} {
+        check_fail "no register clock arrival found in $engine"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set earliest ""
+    set earliest_pin ""
+    foreach pin [get_pins $engine/bank_*] {
+        if {[get_property $pin direction] ne "input"} continue
+        set connected [[$pin net] connected_pin_iterator]
+        while {[$connected has_next]} {
+            set other [$connected next]
+            if {![$other is_driver] || [$other is_hierarchical]} continue
+            foreach property {arrival_min_rise arrival_min_fall} {
+                set time [get_property $other $property]
+                if {$time eq ""} continue
+                if {$earliest eq "" || $time < $earliest} {
+                    set earliest $time
+                    set earliest_pin [get_full_name $pin]
+                }
+            }
+        }
+        $connected finish
+    }
+    if {$earliest eq ""} {
+        check_fail "no arrival found at the bank inputs of $engine"
+    }
+    set offset [expr {$earliest - $mean}]
+    append budget_lines "\n" [format "%-12s %10d %12.1f %12.1f %10.1f  %s" \
+        $engine [llength $times] $mean $earliest $offset $earliest_pin]
+    if {$budget_worst eq "" || $offset < $budget_worst} {
+        set budget_worst $offset
+    }
+}
+puts $budget_lines
+
 set figures [format "%-6s %-6s %12s %14s %10s %12s %14s %10s" \
     mode corner setup_wns_ps setup_tns_ps setup_viol hold_wns_ps hold_tns_ps hold_viol]
 append figures "\n" [format "%-6s %-6s %12.1f %14.1f %10d %12.1f %14.1f %10d" \
@@ -46,6 +109,9 @@ close $channel
 
 if {[llength $faults] > 0} {
     set verdict "$check_name: FAIL, [llength $faults] input faults, first: [lindex $faults 0]"
+} elseif {$budget_worst < $bank_min_ps} {
+    set verdict [format "%s: FAIL, %s %s, bank inputs change %.1f ps after the engine's mean, budget %s ps" \
+        $check_name $flat_mode $flat_corner $budget_worst $bank_min_ps]
 } elseif {$setup_wns <= 0.0 || $hold_wns <= 0.0} {
     set verdict [format "%s: FAIL, %s %s, setup WNS %.1f ps, hold WNS %.1f ps" \
         $check_name $flat_mode $flat_corner $setup_wns $hold_wns]
@@ -67,6 +133,9 @@ puts $channel "Drivers without parasitics"
 puts $channel $annotation_table
 puts $channel ""
 puts $channel $figures
+puts $channel ""
+puts $channel "Bank inputs against the engine's minimum input delay of $bank_min_ps ps"
+puts $channel $budget_lines
 puts $channel ""
 foreach fault $faults {
     puts $channel "FAULT $fault"

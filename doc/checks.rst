@@ -508,8 +508,22 @@ message                                         fault
 A driver whose net has no load needs no parasitics, so it is only counted.
 Each engine has 136 of them, the unused outputs of its SRAMs.
 
-``flat_timing.tcl`` passes when no fault is found and both the setup and
-the hold WNS are positive. It prints the figures of the next table. The
+``flat_timing.tcl`` also holds the top to the engine's bank input budget.
+For every engine it takes the earliest change at the bank inputs, at the
+drivers' outputs so that the wire to the pin counts in its favour, and
+subtracts the mean of that engine's register clock arrivals (midway
+between early and late). The budget is the minimum input delay of the
+bank inputs in the engine's SDC of the same mode, read from the file; a
+file without it fails the check. On release 1.0's databases at FF the
+smallest offset was 25.2 ps (``u_engine_4``), and a copy of the SDC with a
+budget of 30 ps failed the check.
+
+``flat_timing.tcl`` passes when no fault is found, every engine's offset
+reaches the budget, and both the setup and the hold WNS are positive. It
+prints the figures of the next table. In ``shift`` mode the clock gates'
+enables are held at 1, and OpenSTA then passes no clock edge through
+them, so the registers behind the engines' clock gates are not timed in
+that mode here; sign-off times them at each level. The
 worst setup and hold paths (``full_clock_expanded``) are written to
 ``.paths.rpt`` and the drivers without parasitics to ``.annotation.rpt``.
 
@@ -521,6 +535,9 @@ figure                                           content
 ``setup_wns_ps``, ``setup_tns_ps``               worst and total negative setup slack
 ``setup_viol``                                   endpoints with negative setup slack
 ``hold_wns_ps``, ``hold_tns_ps``, ``hold_viol``  the same for hold
+``mean_ps``, ``earliest_ps``, ``offset_ps``      per engine, its mean register clock arrival, the
+                                                 earliest change at its bank inputs, and their
+                                                 difference against the budget
 ===============================================  ===================================================
 
 ``hier_clock.tcl`` takes the arrival of every register's active clock edge
