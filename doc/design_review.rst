@@ -185,3 +185,87 @@ drop was given. The plan was changed for each, as the next table gives.
        placement blockage is kept. Extra straps over the SRAM columns go
        in the top's grid, not in the engines' grid.
      - ``signoff`` ir at the top on both nets against 2.2%.
+
+Hold recovery
+=============
+
+The changes of release 1.1 to the clock and hold plan (the engine's bank
+input budget of 20 ps, SRAM clocks taken five tree levels above their
+nearest leaf, the kit's delay cells in hold repair at both levels, and a
+delay cell at any endpoint that hold repair leaves within its margin at
+the top) were reviewed against the requirements and the plan alone. Six
+findings were raised with a failing case each. The next table gives them
+with what was done.
+
+.. list-table:: Hold recovery findings
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The 20 ps budget counts from the engine's mean, while its reference
+       register arrives about 9 ps early at FF, and the measured 25.2 ps
+       came from a group in the middle of its 0 to 20 ps window. A group
+       at the window's edge, or a faster request register, leaves little
+       margin, and nothing in the top's flow holds it to the budget.
+     - medium
+     - The flat timing check measures, for every engine, the earliest
+       change at its bank inputs (at the drivers' outputs) against the
+       mean of that engine's register clock arrivals, and fails below the
+       budget that it reads from the engine's SDC.
+     - ``make flat-timing`` in both modes at SS and FF. Seen to fail on a
+       copy of the SDC with a budget of 30 ps on release 1.0's databases.
+   * - H2
+     - The SRAMs now launch their read data 80 to 95 ps earlier at SS
+       against the registers that capture it, so the read paths' hold
+       rests on the SRAM's typical-only clock-to-output with a 10% derate.
+     - high
+     - Kept at the requirements' 10% derate on typical-only instances. The
+       hold slack of every path from an SRAM clock pin is reported on the
+       extracted engine and marked as an estimate.
+     - Hold from the SRAM clock pins at SS and FF on the extracted engine
+       (runs/2026-12-23-hold-recovery.rst), sign-off slack.
+   * - H3
+     - Joining each SRAM's clock buffer to a net five levels up after the
+       tree is balanced loads that net and can delay the registers below
+       it, among them bank-port registers.
+     - medium
+     - Measured: the register arrivals at the tree stage span 332.1 to
+       387.8 ps at SS with the SRAMs joined one level up and five levels
+       up alike.
+     - Tree-stage summary, the engine's port clock file, sign-off's port
+       register skew.
+   * - H4
+     - A weak ``HB4xp67`` cell left driving a long net is slow at SS, and
+       later repairs cannot resize it while the cells are dont-use again.
+     - medium
+     - Slew and capacitance are judged on every pin at both levels by the
+       stages' reports and by sign-off. No coupling analysis is run, as
+       before.
+     - ``signoff`` electrical check at both levels.
+   * - H5
+     - The top's "other" groups have no window. A scheduler shift register
+       whose flip-flops hang on the groups of two columns is captured about
+       50 ps after it launches, and a delay cell added after the last
+       repair is not timed again.
+     - high
+     - The delay cell is sized from the path's own slack at FF and setup at
+       SS, the stage extracts and reports again after routing, and
+       sign-off judges the result. A window for the "other" groups, which
+       removes the cause, is not part of release 1.1 and stays open.
+     - Fix stage report, flat timing, sign-off hold at FF.
+   * - H6
+     - The engine's sign-off port entries gave a minimum input delay of at
+       most 0, which the new SDC exceeds. Flat timing in shift mode leaves
+       the registers behind clock gates untimed, since the gates' enables
+       are held at 1.
+     - medium
+     - The port entries give 20 ps in ``func`` and 0.2% of the period in
+       ``shift``. The untimed gated registers of flat timing in shift mode
+       are listed as a weakness of that check; sign-off times them at each
+       level.
+     - ``signoff`` sdc check at the engine.

@@ -20,6 +20,13 @@ pictured in `runs/lsd_engine_final.png`.
 
 ## Release 1.0
 
+Release 1.0 is commit 8a72a0c, tagged `v1.0`. To rebuild it, check out
+the tag in a clean clone, with `build/` empty, and run `make signoff`
+there (about 7.5 hours on 15 cores):
+
+    git clone REPOSITORY lsd-1.0 && cd lsd-1.0 && git checkout v1.0
+    make signoff
+
 Release 1.0 is commit 8a72a0c. `make signoff` from a clean checkout of
 it, begun on 2026-12-22 at 18:34 UTC, built both levels from the RTL to
 GDS, ended `SIGNOFF PASS lsd_engine` (28 checks) and
