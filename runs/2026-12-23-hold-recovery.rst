@@ -159,3 +159,48 @@ total                  804      934
 Every class now takes about one delay cell per endpoint. The SRAM row is
 one bank whose write data is launched behind a clock gate about 20 ps after
 its SRAM's clock; it is an estimate, as above.
+
+Routing only the changed nets
+=============================
+
+The top's ECO and fix stages route every signal net again, which took
+94 and 89 minutes in release 1.0. Routing only the changed nets was tried
+on release 1.0's route-stage database (``5_route.odb`` and its SPEF) with
+the ECO of 8a72a0c, which made the same 463 new, 39 resized and 1 moved
+cells as the release and removed the wires of 862 nets. ``TOP_ECO_ROUTE``
+in ``flow/top/eco.tcl`` selects the scope (``all`` by default).
+
+===========================================  =======  ==========================  ==============
+routing                                      threads  first pass                  violations
+===========================================  =======  ==========================  ==============
+every signal net again (release 1.0 ECO)     14       21.4 min                    8,133
+changed nets, router's own schedule          8        21.8 min                    7,239
+changed nets, one pass for unrouted nets     6        30.0 min                    7,245
+no net changed, one pass for unrouted nets   4        12.3 min for 30% of the die 50 at 30%
+===========================================  =======  ==========================  ==============
+
+The full reroute of release 1.0 went on from 8,133 to 780, 422, 20, 11,
+11 and 0 violations in 31.0, 18.1, 9.0, 2.3, 0.5 and 2.0 minutes. The
+router's own schedule rips up and routes every net in each window in its
+first iteration, kept wires or not, so it is a full reroute. The schedule
+of ``flow/eco_route.tcl`` routes only the nets without wires in its first
+pass and then repairs where violations are left; its first repair pass
+reached 10% of the die in 6.1 minutes with 7,090 violations left, and the
+run was stopped there. The violations after its first pass were 2,645
+shorts (894 on M3, 712 on M2, 362 on M5, 346 on M4), 2,114 end-of-line
+keep-outs (1,040 on M3, 630 on M2), 1,108 metal spacings, 536 end-of-line
+spacings, 521 cut spacings and 308 rechecks, spread over the die with the
+changed nets. The run was stopped before the router wrote its report, so
+which kept wires they touch was not read.
+
+The pass with no net changed shows where the time goes: the router visits
+every window of the die and prepares its wires and pins whether anything
+is to be routed there or not, about 41 minutes at 4 threads for the
+whole top. The wires read back from the database are nearly clean (50
+violations in the first 30% of the die). A pass over the top therefore
+costs about the same whatever the number of changed nets, and 862 changed
+nets among kept wires leave as many violations as a full route's first
+iteration. Routing only the changed nets does not shorten the ECO, and
+the stages keep the full reroute. A router session in which the kept nets
+are fixed shapes, which the router does not visit, is the remaining way to
+the 45-minute target; it was not tried.
