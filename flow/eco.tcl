@@ -114,6 +114,52 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# Clock leaves whose slowest register clock pin is over eco_clock_slew_ps
+# at SS get a stronger driver. In R-17 one leaf of the context clock
+# gate, 12 flip-flops spread over 60 um, reached 63.2 ps at TT against
+# the limit of 60 (69.4 ps at SS); the next leaf stood at 56.6 ps.
+set eco_clock_slew_ps 62.0
+set eco_clock_leaf    BUFx12_ASAP7_75t_L
+set eco_clock_driver  BUFx16f_ASAP7_75t_L
+set clock_resized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+        continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ne $eco_clock_leaf} {
+        continue
+    }
+    set worst 0.0
+    set leaf 1
+    foreach iterm $sinks {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isSequential]} {
+            set leaf 0
+            break
+        }
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[llength $pin]} {
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+    }
+    if {!$leaf || $worst <= $eco_clock_slew_ps} {
+        continue
+    }
+    replace_cell [sta::find_instance [$driver getName]] $eco_clock_driver
+    puts "eco: [$driver getName] to $eco_clock_driver, [llength $sinks] sinks at [format %.1f $worst] ps at SS"
+    incr clock_resized
+}
+lappend summary_lines [format "%-36s %10d" clock_leaves_resized $clock_resized]
+
 set eco_slew_margin 10
 set eco_cap_margin  10
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
