@@ -204,3 +204,61 @@ iteration. Routing only the changed nets does not shorten the ECO, and
 the stages keep the full reroute. A router session in which the kept nets
 are fixed shapes, which the router does not visit, is the remaining way to
 the 45-minute target; it was not tried.
+
+Engine with the fixes (R-17)
+============================
+
+The engine was built from its synthesis to its views with the fixes of
+9435993 in a working build, at 8 threads, and signed off with ``signoff
+run signoff/lsd_engine.toml -j 4`` (without ``--record``). The stages took
+33 s (synthesis), 4 s, 4 s, 112 s (placement), 162 s (tree), 1,319 s
+(route), 1,073 s (ECO), and the final stage and views 6 minutes. The
+route stage added 348 hold buffers on global-route parasitics, mostly at
+the bank port (194) and between registers (118), and the ECO 126 with its
+margin raised to 8 ps.
+
+===============================  ======================  ======================
+figure                           release 1.0             R-17
+===============================  ======================  ======================
+hold buffers: tree               3,652 ``BUFx2``         804 (798 ``HB4xp67``)
+hold buffers: route stage        846                     348
+hold buffers: ECO                66                      126
+hold buffers: final              4,564                   1,278
+cells                            50,952                  47,682
+cell area                        7,856.4 um2             7,656.4 um2
+utilization (own check)          55.31%                  54.43%
+wire length                      392,022 um              360,426 um
+setup WNS SS / TT / FF           +14.6 / +324.8 / +427.7 +27.0 / +322.7 / +439.8
+hold WNS SS / TT / FF            +24.2 / +13.1 / +3.1    +18.8 / +14.3 / +6.3
+port register skew SS            24.0 ps                 32.2 ps
+clock slew at TT                 57.9 ps                 63.2 ps (limit 60)
+power at TT (sign-off)           32.8 mW                 32.5 mW
+IR drop VDD / VSS                0.24% / 0.21%           0.24% / 0.21%
+DRC, LVS                         0, passed               0, passed
+===============================  ======================  ======================
+
+Sign-off failed on two checks. ``record`` compares the figures with the
+recorded ones, which a run with ``--record`` rewrites. ``clocks`` failed on
+the clock slew at TT: 63.2 ps on four flip-flops of one leaf of the context
+clock gate, 12 flip-flops spread over 60 um (69.4 ps at SS), where the next
+leaf stood at 56.6 ps. The engine's ECO now gives every clock leaf whose
+slowest pin is over 62 ps at SS a ``BUFx16f_ASAP7_75t_L``; on R-17's route
+database it picks that leaf alone (67.1 ps at SS). The project's own checks
+on R-17's final database passed: utilization 54.43%, SLVT 0% of 47,682
+cells, scan shift through the 4 chains, port clock (every port register
+within 50 ps of the mean of 359.7 ps), routing layers up to M6 and the
+four-state reset simulation.
+
+Power fell by 0.3 mW at TT: combinational 7.5 mW against 7.9, sequential
+and clock unchanged (3.7 and 2.4 mW), SRAMs 18.9 mW. The hold buffers that
+went are on data paths that switch with the data, and a delay cell
+switches once where a chain of three buffers switched three times.
+
+The SRAMs' read paths lost the hold that their write paths gained. From
+the SRAM clock pins, hold is +74.9 ps at FF and +18.8 ps at SS (the
+engine's worst hold at SS), and into the SRAMs +27.8 ps at FF; setup into
+them is +624.0 ps at SS and out of them +928.3 ps. These rest on the
+SRAM's typical-only view and are estimates. The view's clock-to-output is
+218 ps at every corner, 196 ps with the early derate. At SS a real slow
+SRAM would be slower than that, which adds to the hold, and at FF one 20%
+faster than typical (174 ps) would leave about +53 ps.

@@ -250,3 +250,23 @@ was written.
      - 0
      - 3,265 (top)
      - 2026-12-22-release-1.0.rst
+   * - R-16
+     - both
+     - tree stage on release 1.0's placed databases: delay cells in hold repair, SRAM clocks one to seven levels above their leaf, bank input minimum 0 or 20 ps (trials e1 to e11, t1); hold buffers 3,652 to 804 (engine), 3,825 to 1,087 (top)
+     - +9.8 (engine, e8), +51.2 (top, t1)
+     - 0
+     - +4.6 (engine, FF), +5.4 (top, FF)
+     - n/a
+     - n/a
+     - n/a
+     - 2026-12-23-hold-recovery.rst
+   * - R-17
+     - engine
+     - working build of 9435993 to views and sign-off: SIGNOFF FAIL on clock slew at TT (63.2 ps on one leaf, limit 60) and record; 1,278 hold buffers
+     - +27.0
+     - 0
+     - +6.3 (FF)
+     - n/a
+     - 0
+     - 7,656
+     - 2026-12-23-hold-recovery.rst
