@@ -18,6 +18,23 @@ return chains in blue, response register in purple, clock, hold and
 repair buffers in grey (`runs/2026-12-22-release-1.0.rst`). The engine is
 pictured in `runs/lsd_engine_final.png`.
 
+## Release 1.1, in progress
+
+Release 1.1 takes the hold buffers out at their causes: the kit's delay
+cells in hold repair at both levels, the engine's SRAMs clocked ahead of
+the registers that write them, and a bank input minimum delay of 20 ps
+measured from the top's launch and held by `make flat-timing`
+(`runs/2026-12-23-hold-recovery.rst`). Release 1.0 carried 4,564 hold
+buffers in each engine and 3,893 at the top, counted in the databases;
+its record's 3,156 and 3,870 came from log lines that undercount. At the
+tree stage the counts fell to 804 and 1,066. The engine built and signed
+off with the fixes (R-17) ended with 1,278 hold buffers, setup +27.0 ps
+at SS and hold +6.3 ps at FF, and failed sign-off only on clock slew at
+one leaf (63.2 ps at TT against 60), which the engine's ECO now repairs.
+A `make signoff` from a clean checkout of 4e42513 began on 2026-12-23 at
+06:20 UTC. Release 1.1 is not declared until that run has passed; the
+release 1.0 figures below stand.
+
 ## Release 1.0
 
 Release 1.0 is commit 8a72a0c, tagged `v1.0`. To rebuild it, check out
