@@ -262,3 +262,18 @@ SRAM's typical-only view and are estimates. The view's clock-to-output is
 218 ps at every corner, 196 ps with the early derate. At SS a real slow
 SRAM would be slower than that, which adds to the hold, and at FF one 20%
 faster than typical (174 ps) would leave about +53 ps.
+
+The kept wires as fixed shapes were then tried on release 1.0's fix-stage
+database (``5_3_fix.odb``), with the wires of 100 signal nets, drawn at
+random, removed as a fix stage would. Its DEF was rewritten so that every
+other routed net became a special net whose wires are fixed shapes of the
+layers' default widths, and a scratch session routed the 100 nets among
+them: global route 5 s, detailed route 978 s at 4 threads beside the
+release run's engine route (violations 379, 16, 4 and 0 in 6.9, 8.3, 0.1
+and 0.1 minutes). Their wires were copied back into the full DEF, in which
+every net with two or more pins then had wires and ``design_is_routed``
+held. The router still visits every window, but with the kept nets fixed
+it has nothing to prepare there. This route is not yet part of the ECO or
+fix stage, and the copied wires were not run through sign-off's DRC. The
+scripts used for the trial (DEF rewrite, routing session, copy) are not
+committed.
