@@ -417,7 +417,15 @@ and fits its setup slack at SS. Every signal net
 but the unchanged clock nets is then routed again from its guides, as in
 the ECO; routing only the changed nets among kept wires left 2,012
 violations after the first pass for 121 changed nets in a trial on
-R-13's ECO database. ``fix_incremental_route`` turns that attempt on.
+R-13's ECO database. ``fix_incremental_route`` turns that attempt on,
+and ``TOP_ECO_ROUTE=changed`` in the environment does the same in the ECO
+for trials; make's stamps do not see it. Each pass of the router visits
+every window of the die and prepares the wires there, so a pass costs
+about as much with one changed net as with all of them
+(runs/2026-12-23-hold-recovery.rst). With the kept nets turned into
+fixed shapes, in a DEF read by a session of its own, 100 changed nets
+routed clean in 16 minutes at 4 threads; that route is not yet part of
+the stages.
 
 The floorplan check reads the placed database and fails on a gap above
 12 um, an aspect ratio outside 4:3 within 0.05, a wrong orientation or row, a
