@@ -115,13 +115,15 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # Clock leaves whose slowest register clock pin is over eco_clock_slew_ps
-# at SS get a stronger driver. In R-17 one leaf of the context clock
-# gate, 12 flip-flops spread over 60 um, reached 63.2 ps at TT against
-# the limit of 60 (69.4 ps at SS); the next leaf stood at 56.6 ps.
+# at SS are split: the half of their flip-flops on the far side, along the
+# longer side of their box, get a second leaf buffer at their centre, fed
+# from the same net. In R-17 one leaf of the context clock gate, 12
+# flip-flops over 60 um, reached 63.2 ps at TT against the limit of 60
+# (69.4 ps at SS), and a BUFx16f driver alone brought it to 60.2 ps. The
+# two nets carry no parasitics until the router and extraction.
 set eco_clock_slew_ps 62.0
 set eco_clock_leaf    BUFx12_ASAP7_75t_L
-set eco_clock_driver  BUFx16f_ASAP7_75t_L
-set clock_resized 0
+set clock_splits 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
         continue
@@ -135,11 +137,13 @@ foreach net [$block getNets] {
             lappend sinks $iterm
         }
     }
-    if {$driver eq "" || [[$driver getMaster] getName] ne $eco_clock_leaf} {
+    if {$driver eq "" || [[$driver getMaster] getName] ne $eco_clock_leaf || [llength $sinks] < 4} {
         continue
     }
     set worst 0.0
     set leaf 1
+    set xs {}
+    set ys {}
     foreach iterm $sinks {
         set inst [$iterm getInst]
         if {![[$inst getMaster] isSequential]} {
@@ -150,15 +154,53 @@ foreach net [$block getNets] {
         if {[llength $pin]} {
             set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         }
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
     }
     if {!$leaf || $worst <= $eco_clock_slew_ps} {
         continue
     }
-    replace_cell [sta::find_instance [$driver getName]] $eco_clock_driver
-    puts "eco: [$driver getName] to $eco_clock_driver, [llength $sinks] sinks at [format %.1f $worst] ps at SS"
-    incr clock_resized
+
+    # Far half along the longer side
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width > $height ? 0 : 1}]
+    set driver_at [lindex [$driver getLocation] $axis]
+    set ranked {}
+    foreach iterm $sinks {
+        lappend ranked [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set half [expr {[llength $ranked] / 2}]
+    set low  [lrange $ranked 0 [expr {$half - 1}]]
+    set high [lrange $ranked $half end]
+    set low_mean  [expr {[tcl::mathop::+ {*}[lmap item $low {lindex $item 0}]] / double([llength $low])}]
+    set high_mean [expr {[tcl::mathop::+ {*}[lmap item $high {lindex $item 0}]] / double([llength $high])}]
+    set far [expr {abs($high_mean - $driver_at) > abs($low_mean - $driver_at) ? $high : $low}]
+
+    set master [$driver getMaster]
+    set buffer [odb::dbInst_create $block $master clkbuf_eco_split_$clock_splits]
+    set split_net [odb::dbNet_create $block clknet_eco_split_$clock_splits]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    set sx 0
+    set sy 0
+    foreach item $far {
+        set iterm [lindex $item 1]
+        lassign [[$iterm getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+        $iterm disconnect
+        $iterm connect $split_net
+    }
+    $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    puts "eco: [$net getName] split, [llength $far] of [llength $sinks] sinks to [$buffer getName] ([format %.1f $worst] ps at SS)"
+    incr clock_splits
 }
-lappend summary_lines [format "%-36s %10d" clock_leaves_resized $clock_resized]
+lappend summary_lines [format "%-36s %10d" clock_leaves_split $clock_splits]
 
 set eco_slew_margin 10
 set eco_cap_margin  10
