@@ -754,10 +754,14 @@ because the global-route estimate missed hold by a few picoseconds.
 ``flow/eco_extract.tcl`` extracts the routed database in a session of its
 own, since extraction drops the router's patches. ``flow/eco.tcl`` reads
 the same database and that SPEF for SS and FF and removes the fill. Inside
-an incremental global route it first gives a ``BUFx16f_ASAP7_75t_L`` to
-every clock leaf whose slowest register clock pin is over 62 ps at SS
-(56 ps at TT, where the limit is 60 ps): one leaf of the context clock
-gate, 12 flip-flops over 60 um, reached 63.2 ps at TT in R-17. It then
+an incremental global route it first splits every clock leaf whose
+slowest register clock pin is over 62 ps at SS (56 ps at TT, where the
+limit is 60 ps): the far half of its flip-flops, along the longer side of
+their box, gets a second leaf buffer of the same size at their centre, fed
+from the same net. One leaf of the context clock gate, 12 flip-flops over
+60 um, reached 63.2 ps at TT in R-17; a stronger driver
+(``BUFx16f_ASAP7_75t_L``) brought it only to 60.2 ps, and the split to
+54.9 ps (runs/2026-12-23-hold-recovery.rst). It then
 repairs slew and capacitance with a 10% margin, then hold with
 ``scan_en`` free, an 8 ps margin and the SRAM guard band, and reports
 setup. A 5 ps margin left +3.1 ps at FF at sign-off in release 1.0. Cells that kept their master are

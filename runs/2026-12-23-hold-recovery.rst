@@ -277,3 +277,28 @@ it has nothing to prepare there. This route is not yet part of the ECO or
 fix stage, and the copied wires were not run through sign-off's DRC. The
 scripts used for the trial (DEF rewrite, routing session, copy) are not
 committed.
+
+The same route was then tried on the ECO itself, on release 1.0's route
+database with the ECO of 9435993 (458 new, 39 resized and 1 moved cells):
+933 nets to route among 21,499 fixed ones, at 4 threads. The router went
+from 5,793 violations after 13 minutes to 498, 351 and 34, and then held
+at 26 to 34 (28 shorts on M2) through its slow-window iterations, each
+about 15 minutes and 22 GB. Where a new cell stands under a kept wire on
+M2, the router cannot move that wire, so the ECO would need the kept nets
+named in such violations routed again too. The run was stopped after 70
+minutes.
+
+Release run, first attempt (R-18)
+=================================
+
+``make -k -j2 signoff`` from a clean checkout of 4e42513 with an empty
+build began on 2026-12-23 at 06:20 UTC. The engine took 33 minutes to its
+views (route 1,250 s, ECO 1,054 s); its ECO gave the context-gate leaf a
+``BUFx16f_ASAP7_75t_L`` and reached setup +22.1 ps at SS and hold +6.4 ps
+at FF on its extraction. ``signoff`` then failed the engine on clock slew
+at TT alone: 60.2 ps on two flip-flops of that leaf against 60 (27 checks
+passed; setup +22.1 ps SS, hold +6.4 ps FF, power 32.5 mW). The run was
+stopped in the top's route stage. The leaf is now split in the ECO
+(d6cafc0): on the same route database the ECO, final stage and views ran
+again, and ``signoff --only clocks,slack,electrical`` passed with the worst
+clock pin at 54.9 ps at TT, setup +21.8 ps at SS and hold +6.0 ps at FF.
