@@ -270,3 +270,13 @@ was written.
      - 0
      - 7,656
      - 2026-12-23-hold-recovery.rst
+   * - release 1.1 (first)
+     - both
+     - ``make -k -j2 signoff`` from a clean checkout of 4e42513, 2026-12-23 06:20 UTC: engine SIGNOFF FAIL on clock slew at TT alone (60.2 ps on one leaf, limit 60); stopped in the top's route stage
+     - +22.1 (engine)
+     - 0
+     - +6.4 (engine, FF)
+     - n/a
+     - 0 (engine)
+     - 7,657 (engine)
+     - 2026-12-23-hold-recovery.rst

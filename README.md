@@ -30,10 +30,13 @@ its record's 3,156 and 3,870 came from log lines that undercount. At the
 tree stage the counts fell to 804 and 1,066. The engine built and signed
 off with the fixes (R-17) ended with 1,278 hold buffers, setup +27.0 ps
 at SS and hold +6.3 ps at FF, and failed sign-off only on clock slew at
-one leaf (63.2 ps at TT against 60), which the engine's ECO now repairs.
-A `make signoff` from a clean checkout of 4e42513 began on 2026-12-23 at
-06:20 UTC. Release 1.1 is not declared until that run has passed; the
-release 1.0 figures below stand.
+one leaf (63.2 ps at TT against 60). A first clean run of 4e42513 gave
+that leaf a stronger driver and failed the same check at 60.2 ps; the
+engine's ECO now splits such a leaf (54.9 ps on the same database). A
+`make -k -j2 signoff` from a clean checkout of c8ef439 began on
+2026-12-23 at 07:54 UTC and resumes from `build/` where it stops.
+Release 1.1 is not declared until that run has passed; the release 1.0
+figures below stand.
 
 ## Release 1.0
 
