@@ -176,7 +176,7 @@ routing                                      threads  first pass                
 every signal net again (release 1.0 ECO)     14       21.4 min                    8,133
 changed nets, router's own schedule          8        21.8 min                    7,239
 changed nets, one pass for unrouted nets     6        30.0 min                    7,245
-no net changed, one pass for unrouted nets   4        12.3 min for 30% of the die 50 at 30%
+no net changed, one pass for unrouted nets   4        12.3 min (30% of die)       50 (30% of die)
 ===========================================  =======  ==========================  ==============
 
 The full reroute of release 1.0 went on from 8,133 to 780, 422, 20, 11,
@@ -217,33 +217,34 @@ route stage added 348 hold buffers on global-route parasitics, mostly at
 the bank port (194) and between registers (118), and the ECO 126 with its
 margin raised to 8 ps.
 
-===============================  ======================  ======================
-figure                           release 1.0             R-17
-===============================  ======================  ======================
-hold buffers: tree               3,652 ``BUFx2``         804 (798 ``HB4xp67``)
-hold buffers: route stage        846                     348
-hold buffers: ECO                66                      126
-hold buffers: final              4,564                   1,278
-cells                            50,952                  47,682
-cell area                        7,856.4 um2             7,656.4 um2
-utilization (own check)          55.31%                  54.43%
-wire length                      392,022 um              360,426 um
-setup WNS SS / TT / FF           +14.6 / +324.8 / +427.7 +27.0 / +322.7 / +439.8
-hold WNS SS / TT / FF            +24.2 / +13.1 / +3.1    +18.8 / +14.3 / +6.3
-port register skew SS            24.0 ps                 32.2 ps
-clock slew at TT                 57.9 ps                 63.2 ps (limit 60)
-power at TT (sign-off)           32.8 mW                 32.5 mW
-IR drop VDD / VSS                0.24% / 0.21%           0.24% / 0.21%
-DRC, LVS                         0, passed               0, passed
-===============================  ======================  ======================
+===============================  ==========================  ==========================
+figure                           release 1.0                 R-17
+===============================  ==========================  ==========================
+hold buffers: tree               3,652 ``BUFx2``             804 (798 ``HB4xp67``)
+hold buffers: route stage        846                         348
+hold buffers: ECO                66                          126
+hold buffers: final              4,564                       1,278
+cells                            50,952                      47,682
+cell area                        7,856.4 um2                 7,656.4 um2
+utilization (own check)          55.31%                      54.43%
+wire length                      392,022 um                  360,426 um
+setup WNS SS / TT / FF           +14.6 / +324.8 / +427.7     +27.0 / +322.7 / +439.8
+hold WNS SS / TT / FF            +24.2 / +13.1 / +3.1        +18.8 / +14.3 / +6.3
+port register skew SS            24.0 ps                     32.2 ps
+clock slew at TT                 57.9 ps                     63.2 ps (limit 60)
+power at TT (sign-off)           32.8 mW                     32.5 mW
+IR drop VDD / VSS                0.24% / 0.21%               0.24% / 0.21%
+DRC, LVS                         0, passed                   0, passed
+===============================  ==========================  ==========================
 
 Sign-off failed on two checks. ``record`` compares the figures with the
 recorded ones, which a run with ``--record`` rewrites. ``clocks`` failed on
 the clock slew at TT: 63.2 ps on four flip-flops of one leaf of the context
 clock gate, 12 flip-flops spread over 60 um (69.4 ps at SS), where the next
-leaf stood at 56.6 ps. The engine's ECO now gives every clock leaf whose
-slowest pin is over 62 ps at SS a ``BUFx16f_ASAP7_75t_L``; on R-17's route
-database it picks that leaf alone (67.1 ps at SS). The project's own checks
+leaf stood at 56.6 ps. The engine's ECO was then made to treat every clock
+leaf whose slowest pin is over 62 ps at SS, first with a stronger driver
+and then by a split (section 5); on R-17's route database that is this
+leaf alone (67.1 ps at SS). The project's own checks
 on R-17's final database passed: utilization 54.43%, SLVT 0% of 47,682
 cells, scan shift through the 4 chains, port clock (every port register
 within 50 ps of the mean of 359.7 ps), routing layers up to M6 and the
@@ -288,8 +289,8 @@ M2, the router cannot move that wire, so the ECO would need the kept nets
 named in such violations routed again too. The run was stopped after 70
 minutes.
 
-Release run, first attempt (R-18)
-=================================
+Release run, first attempt
+==========================
 
 ``make -k -j2 signoff`` from a clean checkout of 4e42513 with an empty
 build began on 2026-12-23 at 06:20 UTC. The engine took 33 minutes to its
