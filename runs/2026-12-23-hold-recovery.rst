@@ -303,3 +303,52 @@ stopped in the top's route stage. The leaf is now split in the ECO
 (d6cafc0): on the same route database the ECO, final stage and views ran
 again, and ``signoff --only clocks,slack,electrical`` passed with the worst
 clock pin at 54.9 ps at TT, setup +21.8 ps at SS and hold +6.0 ps at FF.
+
+Release run, second attempt
+===========================
+
+``make -k -j2 signoff`` from a clean checkout of c8ef439 with an empty
+build began on 2026-12-23 at 07:54 UTC, with ``-j2`` so that the engine's
+sign-off runs beside the top's first stages. Its engine stages took 30 s
+(synthesis), 4 s, 2 s, 108 s (placement), 168 s (tree), 1,130 s (route),
+939 s (ECO, which split the context-gate leaf), 115 s (final) and 76 s
+(views), 42 minutes in all, and ``signoff run signoff/lsd_engine.toml -j 8
+--record`` ended ``SIGNOFF PASS lsd_engine: 28 passed``. Its figures, at
+the three corners where given, are in the next table.
+
+===============================  ==========================  ==========================
+figure                           release 1.0                 release 1.1 run
+===============================  ==========================  ==========================
+hold buffers: tree               3,652                       804
+hold buffers: route stage        846                         348
+hold buffers: ECO                66                          128
+hold buffers: final              4,564                       1,280
+setup WNS SS / TT / FF (ps)      +14.6 / +324.8 / +427.7     +21.8 / +320.3 / +439.6
+hold WNS SS / TT / FF (ps)       +24.2 / +13.1 / +3.1        +20.0 / +13.8 / +6.0
+shift setup SS (ps)              +4,617.6                    +4,668.3
+port register skew SS / TT / FF  24.0 / 23.0 / 21.7 ps       31.5 / 23.4 / 18.9 ps
+clock slew at TT                 57.9 ps                     54.9 ps
+clock skew, insertion SS         55.7 ps, 325.9 ps           59.4 ps, 337.2 ps
+cells, cell area                 50,952, 7,856.4 um2         47,685, 7,656.8 um2
+utilization                      55.31%                      54.43%
+wire length                      392,022 um                  360,349 um
+power at TT                      32.8 mW                     32.5 mW
+IR drop VDD / VSS                0.24% / 0.21%               0.24% / 0.21%
+DRC, router, LVS                 0, 0, passed                0, 0, passed
+mutants, control                 86.7%, 85.0%                86.7%, 85.0%
+===============================  ==========================  ==========================
+
+Power fell by 0.3 mW, in the combinational logic (7.53 mW against 7.9);
+sequential, clock and SRAM power are unchanged (3.73, 2.36 and 18.9 mW).
+The engine's hold buffers came to 1,280, against the aim of at most 1,050:
+after the tree stage's 804, the route stage adds 348 on global-route
+parasitics (194 at the bank port, 118 between registers) and the ECO 128
+with its 8 ps margin. Every class now takes about one delay cell per
+endpoint; the bank port's 256 registers need about 19 ps each (median) at
+FF because they are clocked 37 ps after the reference register with the
+derates, which a budget above the measured 25.2 ps cannot take away.
+
+The top's tree stage with these engine views placed 1,066 hold buffers
+(1,055 on 538 ingress and scheduler endpoints, 6 on spine hops, 5 on scan
+links) with setup +39.7 ps at SS and hold +5.5 ps at FF (estimated). The
+top's route stage began at 08:44 UTC; the run resumes from ``build/``.
