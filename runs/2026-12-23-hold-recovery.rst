@@ -287,7 +287,12 @@ at 26 to 34 (28 shorts on M2) through its slow-window iterations, each
 about 15 minutes and 22 GB. Where a new cell stands under a kept wire on
 M2, the router cannot move that wire, so the ECO would need the kept nets
 named in such violations routed again too. The run was stopped after 70
-minutes.
+minutes. A second run with the router held to eight iterations, after
+which the kept nets named in the violations left would lose their wires
+and be routed again, reached the same 34 violations; in its slow-window
+iteration the routing session grew past 23 GB beside the release run and
+was killed by the system for memory (about 09:10 UTC), so the round that frees
+those nets was not reached.
 
 Release run, first attempt
 ==========================
