@@ -318,7 +318,10 @@ sign-off runs beside the top's first stages. Its engine stages took 30 s
 (synthesis), 4 s, 2 s, 108 s (placement), 168 s (tree), 1,130 s (route),
 939 s (ECO, which split the context-gate leaf), 115 s (final) and 76 s
 (views), 42 minutes in all, and ``signoff run signoff/lsd_engine.toml -j 8
---record`` ended ``SIGNOFF PASS lsd_engine: 28 passed``. Its figures, at
+--record`` ended ``SIGNOFF PASS lsd_engine: 28 passed``, and ``signoff run
+signoff/lsd_engine.toml --release -j 4`` on the same build, 08:51 to 09:17
+UTC beside the top's stages, ended ``SIGNOFF PASS lsd_engine: 29 passed``.
+Its figures, at
 the three corners where given, are in the next table.
 
 ===============================  ==========================  ==========================
@@ -356,4 +359,6 @@ derates, which a budget above the measured 25.2 ps cannot take away.
 The top's tree stage with these engine views placed 1,066 hold buffers
 (1,055 on 538 ingress and scheduler endpoints, 6 on spine hops, 5 on scan
 links) with setup +39.7 ps at SS and hold +5.5 ps at FF (estimated). The
-top's route stage began at 08:44 UTC; the run resumes from ``build/``.
+top's route stage began at 08:44 UTC, and its router's first iteration
+left 7,885 violations (8,443 in release 1.0); the run resumes from
+``build/``.

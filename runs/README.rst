@@ -282,7 +282,7 @@ was written.
      - 2026-12-23-hold-recovery.rst
    * - release 1.1 (second)
      - both
-     - ``make -k -j2 signoff`` from a clean checkout of c8ef439, 2026-12-23 07:54 UTC: engine ``signoff`` PASS (28) with 1,280 hold buffers; top tree stage 1,066 hold buffers; top route stage under way at the session's end
+     - ``make -k -j2 signoff`` from a clean checkout of c8ef439, 2026-12-23 07:54 UTC: engine ``signoff`` PASS (28) and ``signoff --release`` PASS (29) with 1,280 hold buffers; top tree stage 1,066 hold buffers; top route stage under way at the session's end
      - +21.8 (engine), +39.7 (top tree, estimated)
      - 0
      - +6.0 (engine, FF), +5.5 (top tree, FF)

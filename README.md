@@ -35,7 +35,8 @@ that leaf a stronger driver and failed the same check at 60.2 ps; the
 engine's ECO now splits such a leaf (54.9 ps on the same database). A
 `make -k -j2 signoff` from a clean checkout of c8ef439 began on
 2026-12-23 at 07:54 UTC and resumes from `build/` where it stops. Its
-engine passed sign-off (`SIGNOFF PASS lsd_engine: 28 passed`) with
+engine passed sign-off (`SIGNOFF PASS lsd_engine: 28 passed`, and 29
+with `--release`) with
 1,280 hold buffers (the aim was 1,050 at most), setup +21.8 ps at SS,
 hold +6.0 ps at FF and 32.5 mW at TT; the top's tree stage placed 1,066.
 Release 1.1 is not declared until the whole run has passed; the release
