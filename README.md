@@ -48,7 +48,7 @@ Release 1.0 is commit 8a72a0c, tagged `v1.0`. To rebuild it, check out
 the tag in a clean clone, with `build/` empty, and run `make signoff`
 there (about 7.5 hours on 15 cores):
 
-    git clone REPOSITORY lsd-1.0 && cd lsd-1.0 && git checkout v1.0
+    git clone REPOSITORY lsd-1.0 && cd lsd-1.0 && git checkout v1.0   # or 8a72a0c
     make signoff
 
 Release 1.0 is commit 8a72a0c. `make signoff` from a clean checkout of
