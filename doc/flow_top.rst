@@ -369,6 +369,19 @@ converge: on R-12b the 867 changed nets and 404 that the incremental
 global route moved came to 7,594 violations at 80% of the router's first
 pass, more than the full route's first iteration (6,890).
 
+Violations that this full route leaves are not routed again in the ECO:
+the fix stage routes every signal net again, and does so even where it
+changes nothing once the ECO's router report (``eco_drc.rpt``) names a
+violation. In the release 1.1 run of c8ef439 the ECO's route ended with
+one M2 spacing violation between a net and ``u_engine_6``'s edge, and
+two rounds that removed that net's wires and routed again took 61 of the
+stage's 135 minutes in the router and left it in the same place; the
+ECO then failed. Where the fix stage's own route leaves violations,
+``flow/eco_route.tcl`` removes the wires of the nets that they name and
+of the signal nets (clock nets aside) on the standard cells within 5 um
+of them, and routes again, at most twice; on that ECO database the one
+violation gave 70 such nets.
+
 In R-13 (runs/2026-12-21-top-r13.rst) the resizer ran before the strip
 repeaters and the clock nets were routed again with the rest; the
 extracted result lost hold (-26.4 ps at FF on 50 endpoints) and slew (34

@@ -17,8 +17,18 @@ if {![info exists eco_router]} {
 
 # Repair passes stop after this many passes without fewer violations, and
 # the nets in the violations left are routed again up to this many times
+# (the calling script may set fewer rounds first). A round takes the
+# wires of the signal nets that a violation names and of those on the
+# standard cells within eco_ripup_halo um of it, up to eco_ripup_limit
+# violations: on the top's ECO of the release 1.1 run one M2 spacing
+# violation against an engine's edge came back in the same place in two
+# rounds that freed the named net alone.
 set eco_stall_passes  7
-set eco_ripup_rounds  2
+if {![info exists eco_ripup_rounds]} {
+    set eco_ripup_rounds 2
+}
+set eco_ripup_halo    5.0
+set eco_ripup_limit   50
 set eco_access_attempts 10
 
 # A report of an earlier run must not count for this one
@@ -49,6 +59,41 @@ proc eco_violation_nets {} {
             dict set nets [$net getName] $net
         }
     }
+    # Violation boxes in database units, widened by the halo
+    set units [[$::block getTech] getDbUnitsPerMicron]
+    set halo  [expr {round($::eco_ripup_halo * $units)}]
+    set boxes {}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline -line \
+            {bbox = \(\s*(-?[0-9.]+),\s*(-?[0-9.]+)\)\s*-\s*\(\s*(-?[0-9.]+),\s*(-?[0-9.]+)\)} $text] {
+        lappend boxes [list [expr {round($x0 * $units) - $halo}] [expr {round($y0 * $units) - $halo}] \
+                            [expr {round($x1 * $units) + $halo}] [expr {round($y1 * $units) + $halo}]]
+    }
+    if {[llength $boxes] != [regexp -all -line {violation type} $text]} {
+        error "eco_route: [llength $boxes] boxes for [regexp -all -line {violation type} $text]\
+               violations in $::out_dir/eco_drc.rpt"
+    }
+    # Signal nets, clock nets aside, of the standard cells near them
+    set near 0
+    if {[llength $boxes] <= $::eco_ripup_limit} {
+        foreach inst [$::block getInsts] {
+            if {[[$inst getMaster] getType] ne "CORE"} continue
+            set bbox [$inst getBBox]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$bbox xMax] < $x0 || [$bbox xMin] > $x1 || [$bbox yMax] < $y0 || [$bbox yMin] > $y1} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                    if {![dict exists $nets [$net getName]]} {
+                        dict set nets [$net getName] $net
+                        incr near
+                    }
+                }
+                break
+            }
+        }
+    }
+    set ::eco_ripup_near $near
     return [dict values $nets]
 }
 
@@ -110,7 +155,8 @@ if {[dict size $reroute]} {
                 }
             }
             incr ripups
-            puts "eco: $left violations left, wires of [llength $nets] nets in them removed (round $ripups)"
+            puts "eco: $left violations left, wires of [llength $nets] nets in and near them\
+                  ($::eco_ripup_near within $::eco_ripup_halo um) removed (round $ripups)"
             lappend ::summary_lines [format "%-36s %10d" route_violations_round_$ripups $left]
             continue
         }

@@ -453,6 +453,14 @@ check_placement -verbose
 # schedule's first iteration rips up and routes every net in each window
 # again, so the changed nets alone take repair passes instead.
 set eco_router [expr {$eco_route_scope eq "all" ? "stock" : "passes"}]
+# The fix stage routes every signal net again (flow/top/eco_fix.tcl), and
+# does so even with nothing changed where this stage leaves violations, so
+# after a full route the violations left are not routed again here: in
+# the release 1.1 run two such rounds took 61 of the stage's 135 minutes
+# in the router and left the one violation where it was.
+if {$eco_route_scope eq "all"} {
+    set eco_ripup_rounds 0
+}
 source $::env(FLOW_DIR)/eco_route.tcl
 step_done detailed_route
 
@@ -491,8 +499,15 @@ set summary [open $out_dir/eco_summary.rpt w]
 puts $summary [join $summary_lines \n]
 close $summary
 
-if {$violations} {
+# After a full route the fix stage routes the top again and must end
+# clean; after a route of the changed nets alone nothing follows that
+# would mend what is left.
+if {$violations && $eco_route_scope ne "all"} {
     error "eco: $violations violations after detailed routing, see $out_dir/eco_drc.rpt"
+}
+if {$violations} {
+    puts "eco: $violations violations after detailed routing, left to the fix stage's\
+          full route (see $out_dir/eco_drc.rpt)"
 }
 if {![design_is_routed]} {
     error "eco: nets left unrouted after detailed routing"

@@ -299,10 +299,24 @@ filler_placement -prefix FILL_ $fill_cells
 global_connect
 check_placement -verbose
 
+# Violations that the ECO's full route left (flow/top/eco.tcl passes its
+# database on with them) call for the full route below even where this
+# stage changed nothing. The ECO's router report is read before this
+# stage's router overwrites it.
+if {![file readable $out_dir/eco_drc.rpt]} {
+    error "eco_fix: the ECO's router report $out_dir/eco_drc.rpt is missing"
+}
+set report [open $out_dir/eco_drc.rpt]
+set eco_violations_in [regexp -all -line {violation type} [read $report]]
+close $report
+lappend summary_lines [format "%-36s %10d" eco_route_violations_in $eco_violations_in]
+
 # The changed nets alone, among the kept wires, when asked
 # (flow/eco_route.tcl)
 set eco_route_violations -1
-if {![dict size $reroute]} {
+if {$eco_violations_in} {
+    puts "eco_fix: the ECO left $eco_violations_in router violations; every net is routed again"
+} elseif {![dict size $reroute]} {
     # Nothing changed: the wires stay as they are
     set eco_route_violations 0
     proc eco_violations {} {
