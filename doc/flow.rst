@@ -769,15 +769,20 @@ locked while the new ones are legalized, and only the nets whose pins
 changed, whose cells were added, resized or moved, or whose cells abut a
 new or resized cell in its row lose their wires. The detailed router
 (``flow/eco_route.tcl``, shared with the top's ECO) then runs its own
-schedule on the engine. The top's ECO instead makes one pass in which only
-nets without wires are routed and repair passes after it, which stop after
+schedule on the engine, as in the top's ECO and fix stages after their
+full reroute. Its other schedule (``passes``, for routing the changed nets
+alone among kept wires in trials) makes one pass in which only nets
+without wires are routed and repair passes after it, which stop after
 seven passes without fewer violations; on the engine such passes stalled
 at 467 (R-11) and 321 (R-12) violations. Where the router stops on a pin
 without an access point (DRT-1231), the wires of that pin's net are
 removed and it runs again, at most ten times; the nets of abutting cells
 are routed again because R-12's first attempt stopped so on three SE pins
 beside new cells in turn. Where violations are left, the wires of the
-signal nets named in them are removed and routed again, at most twice.
+signal nets named in them, and of the signal nets other than clock nets
+on the standard cells within 5 um of them, are removed and routed again,
+at most twice (the top's ECO skips these rounds, since its fix stage
+routes every net again: ``doc/flow_top.rst``, section ECO).
 With no net changed the router does not run. The stage writes
 ``5_2_eco.odb``, extracts it again for ``eco_summary.rpt`` and fails on a
 router violation or an unrouted net. The final stage reads its database.

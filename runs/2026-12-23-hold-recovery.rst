@@ -359,6 +359,60 @@ derates, which a budget above the measured 25.2 ps cannot take away.
 The top's tree stage with these engine views placed 1,066 hold buffers
 (1,055 on 538 ingress and scheduler endpoints, 6 on spine hops, 5 on scan
 links) with setup +39.7 ps at SS and hold +5.5 ps at FF (estimated). The
-top's route stage began at 08:44 UTC, and its router's first iteration
-left 7,885 violations (8,443 in release 1.0); the run resumes from
-``build/``.
+top's route stage began at 08:44 UTC and was stopped with the session;
+``make -k -j2 signoff`` was started again in the same checkout at 09:39
+UTC, which kept every finished stage by its content stamps, ran make's
+engine sign-off again (``SIGNOFF PASS lsd_engine: 28 passed``, the same
+figures) and routed the top again from its tree stage's database.
+
+Top route stage, 4,755 s at 14 threads beside the engine's sign-off (1.0:
+6,343 s), 64 minutes of it in the detailed router:
+
+.. code-block:: text
+
+   iteration   0      1      2      3     4 on
+   violations  7,783  959    577    21    0 by the end (2 iterations at 1)
+   minutes     14.7   20.2   11.1   8.1   9.8 together
+
+Global route estimates: setup +23.9 ps at SS, hold +19.3 ps at SS and
+-4.1 ps at FF (the ECO repairs on the extraction); 7 loads over slew took
+9 strip repeaters; 0 router violations; no hold buffer added (1,066 in
+the database).
+
+Top ECO stage, 10:59 to 13:18 UTC, failed. The clock ECO added 92 pads
+and removed 38; 575 new, 25 resized, 0 moved cells (101 hold buffers,
+1,167 in the database), 426 changed nets and 17,830 more routed again.
+Its estimates after repair: setup +19.7 ps at SS, hold +10.0 ps at FF,
+no slew pin over. The router's own schedule went 7,784, 676, 436, 25, 2,
+2 and then held at one violation for about 58 iterations (74 minutes):
+an M2 spacing violation between ``_05195_`` (``_09436_/Y``, a NAND2 left
+of ``u_engine_6``, to ``wire1548`` above it) and the engine's edge. The
+two rounds of ``flow/eco_route.tcl`` that removed that net's wires and
+routed again each began with 25 violations in the stock schedule's first
+iteration and ended at the same one (61 minutes for both); the stage
+then stopped on its rule that the ECO must end clean (8,107 s in the
+router). Its extraction, written first: setup +12.0 ps at SS, hold
++16.2 ps at SS and -7.1 ps at FF (6 endpoints), 6 slew pins over (worst
+687.9 ps), which the fix stage repairs (1.0's ECO: +31.3, +25.0, -11.4,
+7 pins, 511.1 ps).
+
+The ECO now leaves the violations of its full route to the fix stage,
+which routes every signal net again anyway and, from c2389a3 on, does so
+even where it changes nothing once the ECO's router report names a
+violation; the rip-up rounds that remain (the fix stage's and the
+engine's) free the signal nets of the standard cells within 5 um of each
+violation too (70 nets for this one, read on this database, with no
+route run). Whether the fix stage's full route clears such a violation
+is not yet seen: the run below reaches it in the next session.
+
+Release run, third attempt
+==========================
+
+``make -k -j2 signoff`` from a clean checkout of c2389a3 with an empty
+build began on 2026-12-23 at 14:08 UTC in a folder of its own. c2389a3
+differs from c8ef439 in the top's ECO and fix stages and in the rip-up
+rounds of ``flow/eco_route.tcl``, which the engine's ECO reaches only
+when violations are left (none in either earlier run), so its engine and
+the top up to the ECO are expected to repeat the second attempt's
+figures at the same thread counts. It resumes from ``build/`` in the next
+session; the stage that a stop interrupts starts again.

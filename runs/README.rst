@@ -282,11 +282,21 @@ was written.
      - 2026-12-23-hold-recovery.rst
    * - release 1.1 (second)
      - both
-     - ``make -k -j2 signoff`` from a clean checkout of c8ef439, 2026-12-23 07:54 UTC: engine ``signoff`` PASS (28) and ``signoff --release`` PASS (29) with 1,280 hold buffers; top tree stage 1,066 hold buffers; top route stage under way at the session's end
-     - +21.8 (engine), +39.7 (top tree, estimated)
+     - ``make -k -j2 signoff`` from a clean checkout of c8ef439, 2026-12-23 07:54 UTC, resumed 09:39: engine ``signoff`` PASS (28) and ``signoff --release`` PASS (29) with 1,280 hold buffers; top tree stage 1,066 hold buffers, route stage 0 violations; top ECO failed on one M2 spacing violation at ``u_engine_6``'s edge left after two rip-up rounds
+     - +21.8 (engine), +12.0 (top ECO, extracted)
      - 0
-     - +6.0 (engine, FF), +5.5 (top tree, FF)
+     - +6.0 (engine, FF), -7.1 (top ECO, FF, extracted, before the fix stage)
      - n/a
-     - 0 (engine)
+     - 0 (engine), 1 (top ECO router)
      - 7,657 (engine)
+     - 2026-12-23-hold-recovery.rst
+   * - release 1.1 (third)
+     - both
+     - ``make -k -j2 signoff`` from a clean checkout of c2389a3 (ECO leaves its full route's violations to the fix stage; wider rip-up), 2026-12-23 14:08 UTC; resumes from ``build/`` in the next session
+     - pending
+     - pending
+     - pending
+     - n/a
+     - pending
+     - pending
      - 2026-12-23-hold-recovery.rst

@@ -33,12 +33,16 @@ at SS and hold +6.3 ps at FF, and failed sign-off only on clock slew at
 one leaf (63.2 ps at TT against 60). A first clean run of 4e42513 gave
 that leaf a stronger driver and failed the same check at 60.2 ps; the
 engine's ECO now splits such a leaf (54.9 ps on the same database). A
-`make -k -j2 signoff` from a clean checkout of c8ef439 began on
-2026-12-23 at 07:54 UTC and resumes from `build/` where it stops. Its
-engine passed sign-off (`SIGNOFF PASS lsd_engine: 28 passed`, and 29
-with `--release`) with
-1,280 hold buffers (the aim was 1,050 at most), setup +21.8 ps at SS,
-hold +6.0 ps at FF and 32.5 mW at TT; the top's tree stage placed 1,066.
+`make -k -j2 signoff` from a clean checkout of c8ef439 (2026-12-23, from
+07:54 UTC) signed off its engine (`SIGNOFF PASS lsd_engine: 28 passed`,
+and 29 with `--release`) with 1,280 hold buffers (the aim was 1,050 at
+most), setup +21.8 ps at SS, hold +6.0 ps at FF and 32.5 mW at TT; the
+top's tree stage placed 1,066 hold buffers and its route stage none. The
+top's ECO then stopped on one router violation at an engine's edge that
+its rip-up rounds did not clear. From c2389a3 the ECO leaves such
+violations to the fix stage, which routes every net again, and rip-up
+rounds free the nets around a violation as well. A clean run of c2389a3
+began at 14:08 UTC and resumes from `build/` in the next session.
 Release 1.1 is not declared until the whole run has passed; the release
 1.0 figures below stand.
 
