@@ -414,5 +414,22 @@ differs from c8ef439 in the top's ECO and fix stages and in the rip-up
 rounds of ``flow/eco_route.tcl``, which the engine's ECO reaches only
 when violations are left (none in either earlier run), so its engine and
 the top up to the ECO are expected to repeat the second attempt's
-figures at the same thread counts. It resumes from ``build/`` in the next
-session; the stage that a stop interrupts starts again.
+figures at the same thread counts. The engine's stages took 29 s
+(synthesis), 4 s, 3 s, 112 s (placement), 146 s (tree), 969 s (route),
+919 s (ECO), 104 s (final) and 79 s (views); their route and ECO
+summaries and the FF timing view equal the second attempt's byte for
+byte, aside from times. ``signoff run signoff/lsd_engine.toml -j 8
+--record`` (make) ended ``SIGNOFF PASS lsd_engine: 28 passed`` and
+``signoff run signoff/lsd_engine.toml --release -j 4``, 15:09 to 15:35
+UTC beside the top's route, ``SIGNOFF PASS lsd_engine: 29 passed``, both
+with the second attempt's figures (setup +21.8 ps at SS, hold +6.0 ps at
+FF, 47,685 cells, 32.5 mW). The top's synthesis, placement and tree stage
+(234 s) gave the second attempt's tree summary (1,066 hold buffers). Its
+route stage began at about 15:05 UTC; the router's first iteration left
+7,833 violations, against 7,783 in the second attempt, so the top's route
+does not repeat exactly beside other work. The route stage ended after 3,993 s with 0
+violations (7,833, 890, 512, 9, 0) and the second attempt's global-route
+estimates (setup +23.9 ps at SS, hold -4.1 ps at FF). The ECO had just
+begun when the session's landing stopped the run.
+It resumes from ``build/`` in the next session; the stage that a stop
+interrupts starts again.

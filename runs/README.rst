@@ -292,11 +292,11 @@ was written.
      - 2026-12-23-hold-recovery.rst
    * - release 1.1 (third)
      - both
-     - ``make -k -j2 signoff`` from a clean checkout of c2389a3 (ECO leaves its full route's violations to the fix stage; wider rip-up), 2026-12-23 14:08 UTC; resumes from ``build/`` in the next session
-     - pending
-     - pending
-     - pending
+     - ``make -k -j2 signoff`` from a clean checkout of c2389a3 (ECO leaves its full route's violations to the fix stage; wider rip-up), 2026-12-23 14:08 UTC: engine ``signoff`` PASS (28) and ``signoff --release`` PASS (29), figures as the second attempt's; top tree 1,066 hold buffers, route 0 violations; stopped as the ECO began; resumes from ``build/``
+     - +21.8 (engine), +23.9 (top route, estimated)
+     - 0
+     - +6.0 (engine, FF), -4.1 (top route, FF, estimated)
      - n/a
-     - pending
-     - pending
+     - 0 (engine), 0 (top router)
+     - 7,657 (engine)
      - 2026-12-23-hold-recovery.rst

@@ -42,7 +42,9 @@ top's ECO then stopped on one router violation at an engine's edge that
 its rip-up rounds did not clear. From c2389a3 the ECO leaves such
 violations to the fix stage, which routes every net again, and rip-up
 rounds free the nets around a violation as well. A clean run of c2389a3
-began at 14:08 UTC and resumes from `build/` in the next session.
+began at 14:08 UTC: its engine passed sign-off again with and without
+`--release` (the same figures) and its top was routed with 0 violations;
+it resumes from `build/` at the top's ECO in the next session.
 Release 1.1 is not declared until the whole run has passed; the release
 1.0 figures below stand.
 
