@@ -44,14 +44,29 @@ if {![regexp {set_input_delay\s+\{\*\}\$outside\s+-min\s+([0-9.]+)\s+\$(shift_)?
     check_fail "no minimum input delay of the bank inputs found in $engine_sdc"
 }
 
+# An arrival that STA leaves unset or infinite (no clock or data reaches
+# the pin in this mode) is not a time
+proc finite_time {value} {
+    if {![string is double -strict $value]} {
+        return 0
+    }
+    return [expr {abs(double($value)) < 1e6}]
+}
+
 set budget_lines [format "%-12s %10s %12s %12s %10s  %s" engine registers mean_ps earliest_ps offset_ps pin]
 set budget_worst ""
+set unclocked 0
 foreach engine $engines {
     set times {}
     foreach pin [get_pins -of_objects [get_cells $engine/* -filter "ref_name =~ SDF*"] -filter "name == CLK"] {
         set early [get_property $pin arrival_min_rise]
         set late  [get_property $pin arrival_max_rise]
-        if {$early eq "" || $late eq ""} continue
+        # A register that no clock reaches in this mode (behind a clock
+        # gate held off, in shift) has infinite arrivals: left out
+        if {![finite_time $early] || ![finite_time $late]} {
+            incr unclocked
+            continue
+        }
         lappend times [expr {($early + $late) / 2.0}]
     }
     if {![llength $times]} {
@@ -68,7 +83,7 @@ foreach engine $engines {
             if {![$other is_driver] || [$other is_hierarchical]} continue
             foreach property {arrival_min_rise arrival_min_fall} {
                 set time [get_property $other $property]
-                if {$time eq ""} continue
+                if {![finite_time $time]} continue
                 if {$earliest eq "" || $time < $earliest} {
                     set earliest $time
                     set earliest_pin [get_full_name $pin]
@@ -87,6 +102,7 @@ foreach engine $engines {
         set budget_worst $offset
     }
 }
+append budget_lines "\n" "registers without a clock arrival in this mode, left out of the means: $unclocked"
 puts $budget_lines
 
 set figures [format "%-6s %-6s %12s %14s %10s %12s %14s %10s" \

@@ -516,7 +516,14 @@ between early and late). The budget is the minimum input delay of the
 bank inputs in the engine's SDC of the same mode, read from the file; a
 file without it fails the check. On release 1.0's databases at FF the
 smallest offset was 25.2 ps (``u_engine_4``), and a copy of the SDC with a
-budget of 30 ps failed the check.
+budget of 30 ps failed the check. The mean leaves out the registers that
+no clock reaches in the mode (behind the clock gates in ``shift``, see
+below), whose arrivals STA gives as infinite, and prints their count; an
+infinite or unset arrival at a driver is not taken as the earliest
+change. Before this, on the clean run of c2389a3, the session stopped in
+``shift`` at SS and FF on the infinite arrivals (``domain error``) and the
+check failed without a verdict; with them left out it passed at SS
+(61,936 of the 77,440 engine registers without a clock arrival).
 
 ``flat_timing.tcl`` passes when no fault is found, every engine's offset
 reaches the budget, and both the setup and the hold WNS are positive. It

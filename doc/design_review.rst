@@ -269,3 +269,17 @@ with what was done.
        are listed as a weakness of that check; sign-off times them at each
        level.
      - ``signoff`` sdc check at the engine.
+   * - H7
+     - Found by the clean run of c2389a3, not by the review: a delay cell
+       that the engine's hold repair puts near a ``scan_in`` pin is
+       reached at the top over a long wire from the top's input buffer,
+       with a slew of 844 ps at the cell on ``u_engine_2``; the view
+       gives the pin no slew limit and a scalar setup, so the top sees
+       neither the slew nor the slower cell.
+     - high
+     - Open. ``make flat-timing`` fails in ``func`` at SS (-175.6 ps);
+       the top's sign-off, which uses the view, passes. Release 1.1 is
+       not declared on this run. Candidate fixes: a slew limit on the
+       view's input pins, a buffer at each engine scan input pin, or views
+       whose input constraints follow the slew.
+     - Flat timing in ``func`` at SS (runs/2026-12-23-hold-recovery.rst).

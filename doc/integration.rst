@@ -431,18 +431,29 @@ the next table, from ``signoff/lsd_engine.toml`` as written to
 ``lsd_engine.budgets.txt``. Delays count from the register clock pin
 nearest the engine's mean clock arrival.
 
-======  ================================  ===========  ===========  ======================
-mode    ports                             input (ps)   output (ps)  environment
-======  ================================  ===========  ===========  ======================
-func    every input but ``clk``           0 to 600                  ``BUFx2_ASAP7_75t_L``
-func    ``bank_rd_data``, ``scan_out``                 0 to 600     10 fF
-shift   every input but ``clk``           0 to 4,000                ``BUFx2_ASAP7_75t_L``
-shift   ``bank_rd_data``, ``scan_out``                 0 to 5,000   10 fF
-======  ================================  ===========  ===========  ======================
+======  ======================================  ===========  ===========  ======================
+mode    ports                                   input (ps)   output (ps)  environment
+======  ======================================  ===========  ===========  ======================
+func    bank port inputs                        20 to 600                 ``BUFx2_ASAP7_75t_L``
+func    ``rst_n``, ``scan_en``, ``scan_in``     0 to 600                  ``BUFx2_ASAP7_75t_L``
+func    ``bank_rd_data``, ``scan_out``                       0 to 600     10 fF
+shift   bank port inputs                        20 to 4,000               ``BUFx2_ASAP7_75t_L``
+shift   ``rst_n``, ``scan_en``, ``scan_in``     0 to 4,000                ``BUFx2_ASAP7_75t_L``
+shift   ``bank_rd_data``, ``scan_out``                       0 to 5,000   10 fF
+======  ======================================  ===========  ===========  ======================
+
+The bank port's minimum input delay of 20 ps is the request hop's
+earliest change after the engine's mean clock arrival (Vasteras-LSD
+Specification, Clocking); the reset and scan inputs keep 0. Named entries
+in ``signoff/lsd_engine.toml`` give these ports their own budget, and a
+named entry binds before ``"*"``, in ``budgets.py`` as in sign-off.
 
 ``budgets.py`` compares every pin of the engine's LEF with the hand-off SDC
 of each mode and fails on a port whose delays, driver or load differ from
-these budgets.
+these budgets. On the clean run of c2389a3, whose configuration gave every
+input the bank port's 20 ps, it failed on the 12 reset and scan entries
+(``rst_n``, ``scan_en``, ``scan_in[0:3]`` in both modes: SDC 0 ps, budget
+20 ps) and wrote no budgets; with the named entries it passed (22 rows).
 
 Hand-off trial
 ==============

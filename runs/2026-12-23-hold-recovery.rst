@@ -433,3 +433,145 @@ estimates (setup +23.9 ps at SS, hold -4.1 ps at FF). The ECO had just
 begun when the session's landing stopped the run.
 It resumes from ``build/`` in the next session; the stage that a stop
 interrupts starts again.
+
+Resumed on 2026-12-23 at 16:49 UTC with the same command. make ran the
+engine's sign-off again (``SIGNOFF PASS lsd_engine: 28 passed``, the same
+figures) and the top's ECO from its start.
+
+Top ECO, 16:49 to 18:51 UTC (7,322 s, 7,006 s in the router). The clock
+ECO added 90 pads and removed 35; strip repeaters (17 for 12 loads over
+slew, 189 for 125 far engine loads) and the resizer made 503 new, 20
+resized and 0 moved cells (33 hold buffers, 1,099 in the database); the
+wires of 347 changed nets and 17,899 further nets were removed. Estimates
+after repair: setup +54.9 ps at SS, hold +29.5 ps at SS and +10.4 ps at
+FF, no slew pin over. The router went 7,846, 888, 570, 15, 8 (held for
+about 10 iterations) and 0 violations and ended clean, so no violation
+was passed to the fix stage and the rip-up rounds of c2389a3 were not
+reached. Extraction: setup +6.9 ps at SS, hold +14.3 ps at SS and -2.5 ps
+at FF (3 endpoints), 4 slew pins over (worst 591.9 ps).
+
+Top fix stage, 18:51 to 20:37 UTC (6,383 s, 6,112 s in the router). 37
+bank-port sides were near or outside their windows; the clock fix added
+35 pads and left one (``return_north_k2n_2``, -20.1 ps at SS against the
+window's -20 with the stage's 1 ps margin; -19.1 ps on the extraction).
+It made 98 new and 4 resized cells (26 hold buffers, 1,125 in the
+database), removed the wires of 83 changed and 18,566 further nets, and
+the router went 7,845, 759, 455, 12 and 0 violations. Extraction: setup
++44.0 ps at SS and +194.4 ps at FF, hold +17.4 ps at SS and +8.2 ps at
+FF, no slew pin over (worst 284.1 ps). The final stage took 26 s and the
+GDS 10 s. The hold buffers of the top by stage: 1,066 at the tree, none
+in the route stage, 33 in the ECO and 26 in the fix stage, 1,125 in
+``6_final.odb`` (target at most 1,935: met).
+
+Sign-off and own checks. ``signoff run signoff/lsd_top.toml -j 8
+--record`` (make), 20:40 to about 21:40 UTC, ended ``SIGNOFF PASS
+lsd_top: 29 passed``: setup +44.3 ps at SS, +136.9 TT, +195.8 FF; hold
++17.4 ps at SS, +13.4 TT, +8.2 FF; shift setup +4,419.3 ps at SS; 17,477
+cells, 3,098.5 um2, 276.2 mW at TT (engines' views 260.2 mW,
+combinational 4.39 mW), port skew 54.0 ps at SS, skew 88.8 ps, mean
+insertion 658.1 ps, clock slew 45.1 ps, IR drop 1.73%, DRC 0 (491 of
+2,451 windows, 3,411 s). The own checks on the final databases:
+
+- passed: utilization (engine 54.43%), SLVT share (engine 0% of 47,685
+  cells, top 0.29% of 17,477), scan shift at both levels, four-state
+  reset at both levels, bank access latency (7 cycles, every engine),
+  port-register clock (engine), routing layers (engine up to M6, top up
+  to M7), ``make hier-clock`` at SS (request +0.4 to +13.9 ps, return
+  +14.0 to +19.6 ps), ``make flat-timing`` in ``func`` at FF (setup
+  +79.3 ps, hold +6.0 ps).
+- failed: ``make flat-timing`` in ``func`` at SS, setup -175.6 ps and
+  -76.4 ps (TNS -252.0 ps) at ``u_engine_2/channel_wdata[227]`` and
+  ``u_engine_2/load_chan[28]``, scan data pins, hold +17.4 ps; the bank
+  input budget held (smallest offset 69.9 ps).
+- failed: ``make hier-clock`` at FF: ``u_engine_1``'s return side at
+  -0.0 ps against its window of 0 to 20 ps (the other fifteen sides
+  +0.2 to +16.9 ps). The fix stage's clock fix works on the
+  extraction's windows with a margin of 1 ps at each corner, and left
+  one other side outside (``return_north_k2n_2``).
+- could not run: ``make flat-timing`` in ``shift`` at SS and FF stopped
+  with ``domain error`` and no verdict.
+
+The worst flat path runs from the top's ``scan_in[11]`` port through its
+input buffer ``input262`` (``BUFx4_ASAP7_75t_L``, 64.2 fF) over the
+top's wire to ``u_engine_2/scan_in[3]`` and on to ``hold4052``, the
+first of two ``HB4xp67`` delay cells on that input, placed at (22.14,
+2.43) um, about 18 um from the pin at (4.61, 0): the wire takes 283.2 ps
+and leaves a slew of 844.0 ps at that cell, which takes 278.6 ps and the
+next 162.1 ps, and the data reaches the scan data pin at 1,994.1 ps
+against 1,818.5 ps required. The engine's timing view gives ``scan_in``
+a pin capacitance of 4.15 fF, no ``max_transition`` and a scalar setup
+of -129.5 ps at SS, so the top's sign-off, which sees the engine by its
+view, neither flags the slew at the pin (its worst checked slew is
+284.1 ps, on a standard cell) nor sees the slower cell. Release 1.0's
+engines had ``BUFx2`` hold buffers in that place and its flat timing
+passed (+10.6 ps). Not yet tried: a slew limit on the view's input
+pins, so that the top's repair buffers such a wire, a buffer at the
+engine's scan input pins, or a view whose input constraints follow the
+slew.
+
+The shift-mode stop was in ``checks/flat_timing.tcl`` itself: the mean
+clock arrival of an engine took every scan register, and those behind
+clock gates held off in ``shift`` have infinite arrivals. The check now
+leaves them out of the mean and counts them (61,936 of the 77,440
+engine registers), and no longer takes an infinite arrival at a driver as
+the earliest change. Run again on the same databases (``make flat-timing
+FLAT_MODES=shift``): ``shift`` at SS setup +4,429.3 ps, hold +17.4 ps;
+at FF +4,561.3 ps and +7.8 ps; both PASS.
+
+``make handoff`` failed in ``budgets.py``: the configuration's ``"*"``
+entry gave every engine input the bank port's minimum of 20 ps, and the
+SDC gives ``rst_n``, ``scan_en`` and ``scan_in`` 0 in both modes (12
+faults, no budgets written). ``signoff/lsd_engine.toml`` now gives those
+ports named entries with a minimum of 0, and ``budgets.py`` binds a named
+entry before ``"*"``, as sign-off does; ``make handoff`` then wrote the
+36 views of its manifest. ``signoff`` reads that configuration, so the
+engine was signed off again with it on the same build:
+``signoff run signoff/lsd_engine.toml -j 3`` and ``--release -j 3``,
+21:10 to about 21:55 UTC, both ``SIGNOFF PASS lsd_engine: 29 passed``,
+every figure as in make's run.
+
+``signoff run signoff/lsd_top.toml --release -j 6``, 20:40 UTC beside
+make's: ``SIGNOFF PASS lsd_top: 30
+passed``, every figure as in make's run. ``make flat-fails`` with the
+mended ``flat_timing.tcl`` on the same databases: every faulty input
+failed with its message (PASS).
+
+The routed top of this run is pictured in
+``runs/lsd_top_final_c2389a3.png`` (``flow/top/image.py`` on the final
+DEF of both levels), in the colours of the README's picture.
+
+Hold buffers in the release run, counted in the databases:
+
+=====================  ===========  ===========  ===========  ===========  ===========
+level                  tree stage   route stage  ECO          fix stage    final
+=====================  ===========  ===========  ===========  ===========  ===========
+engine (1.0)           3,652        846          66                        4,564
+engine (this run)      804          348          128                       1,280
+top (1.0)              3,825        0            61                        3,893
+top (this run)         1,066        0            33           26           1,125
+=====================  ===========  ===========  ===========  ===========  ===========
+
+Stage times of the run (seconds): engine synthesis 29, floorplan 4, grid
+3, placement 112, tree 146, route 969, ECO 919, final 104, views 79; top
+synthesis 4, floorplan 2, grid 3, placement 54, tree 234, route 3,993,
+ECO 7,322, fix 6,383, final 26, GDS 10. The top's ECO and fix routed
+every signal net again (7,006 s and 6,112 s in the router, 218 minutes
+together against the target of 45), and the run from empty took about
+8.5 hours of stages beside sign-off work, over two sessions (target 5
+hours): both targets of section 4 are missed.
+
+Fixed wiring, second round
+==========================
+
+The route among fixed wires of the earlier trial (release 1.0's route
+database with the ECO of 9435993) was taken up again in a scratch session
+at 4 threads, beside this run: a first round of the 933 changed nets up
+to the router's iteration 6 (5,793, 524, 334, 55, 35, 34 and 34
+violations, 2,458 s; 31 shorts, 2 metal spacings and 1 end-of-line
+spacing, 28 of them on M2, 17 of the 34 against a clock net of the top's tree), then a second round from the same start in which
+the 60 nets named in those violations and every signal net of the cells
+within 5 um of them were routed too (3,670 nets, 18,762 kept fixed). The
+second round went 6,943 and 969 violations and then stopped on DRT-1231
+(an ``SE`` pin of ``u_xbar_hop_1`` without an access point) after 3,177 s
+at the lowest priority. The route among fixed wires did not converge in
+these trials; the ECO and fix stages keep the full reroute.

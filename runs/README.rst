@@ -292,11 +292,11 @@ was written.
      - 2026-12-23-hold-recovery.rst
    * - release 1.1 (third)
      - both
-     - ``make -k -j2 signoff`` from a clean checkout of c2389a3 (ECO leaves its full route's violations to the fix stage; wider rip-up), 2026-12-23 14:08 UTC: engine ``signoff`` PASS (28) and ``signoff --release`` PASS (29), figures as the second attempt's; top tree 1,066 hold buffers, route 0 violations; stopped as the ECO began; resumes from ``build/``
-     - +21.8 (engine), +23.9 (top route, estimated)
-     - 0
-     - +6.0 (engine, FF), -4.1 (top route, FF, estimated)
+     - ``make -k -j2 signoff`` from a clean checkout of c2389a3, 2026-12-23 14:08 UTC, resumed 16:49: engine ``signoff`` PASS (28) and ``--release`` PASS (29), 1,280 hold buffers; top ECO and fix routed clean, ``signoff`` PASS (29), 1,125 hold buffers, 276.2 mW; own checks: ``flat-timing`` func SS FAIL (-175.6 ps, scan input through the engine's delay cells), ``hier-clock`` FF FAIL (one side at -0.0 ps), shift flat timing stopped (check mended, then PASS); release 1.1 not declared
+     - +21.8 (engine), +44.3 (top), -175.6 (flat)
+     - -0.252 (flat)
+     - +6.0 (engine, FF), +8.2 (top, FF), +6.0 (flat, FF)
      - n/a
-     - 0 (engine), 0 (top router)
-     - 7,657 (engine)
+     - 0
+     - 7,657 (engine), 3,099 (top)
      - 2026-12-23-hold-recovery.rst

@@ -51,6 +51,46 @@ output_pct = [0.0, 50.0]
 driver     = "BUFx2_ASAP7_75t_L"
 load_ff    = 10
 
+# The reset and the scan inputs keep a minimum input delay of 0 in both
+# modes (constraints/lsd_engine.func.sdc, lsd_engine.shift.sdc): only the
+# bank port's inputs come from a request hop clocked 20 ps after the
+# engine's port registers (Vasteras-LSD Specification, Clocking).
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+driver    = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+driver    = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+driver    = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_pct = [0.0, 40.0]
+driver    = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_pct = [0.0, 40.0]
+driver    = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_pct = [0.0, 40.0]
+driver    = "BUFx2_ASAP7_75t_L"
+
 # ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------

@@ -73,7 +73,10 @@ def read_sdc(path):
 
 
 def budget_for(ports, mode, name, direction, period):
-    for entry in ports:
+    # A named entry binds before "*", as in signoff's port limits
+    ordered = [entry for entry in ports if entry["name"] != "*"] + \
+              [entry for entry in ports if entry["name"] == "*"]
+    for entry in ordered:
         if mode in entry.get("modes", []) and fnmatch.fnmatchcase(name, entry["name"]):
             if f"{direction}_ns" in entry:
                 low, high = entry[f"{direction}_ns"]

@@ -26,27 +26,35 @@ the registers that write them, and a bank input minimum delay of 20 ps
 measured from the top's launch and held by `make flat-timing`
 (`runs/2026-12-23-hold-recovery.rst`). Release 1.0 carried 4,564 hold
 buffers in each engine and 3,893 at the top, counted in the databases;
-its record's 3,156 and 3,870 came from log lines that undercount. At the
-tree stage the counts fell to 804 and 1,066. The engine built and signed
-off with the fixes (R-17) ended with 1,278 hold buffers, setup +27.0 ps
-at SS and hold +6.3 ps at FF, and failed sign-off only on clock slew at
-one leaf (63.2 ps at TT against 60). A first clean run of 4e42513 gave
-that leaf a stronger driver and failed the same check at 60.2 ps; the
-engine's ECO now splits such a leaf (54.9 ps on the same database). A
-`make -k -j2 signoff` from a clean checkout of c8ef439 (2026-12-23, from
-07:54 UTC) signed off its engine (`SIGNOFF PASS lsd_engine: 28 passed`,
-and 29 with `--release`) with 1,280 hold buffers (the aim was 1,050 at
-most), setup +21.8 ps at SS, hold +6.0 ps at FF and 32.5 mW at TT; the
-top's tree stage placed 1,066 hold buffers and its route stage none. The
-top's ECO then stopped on one router violation at an engine's edge that
-its rip-up rounds did not clear. From c2389a3 the ECO leaves such
-violations to the fix stage, which routes every net again, and rip-up
-rounds free the nets around a violation as well. A clean run of c2389a3
-began at 14:08 UTC: its engine passed sign-off again with and without
-`--release` (the same figures) and its top was routed with 0 violations;
-it resumes from `build/` at the top's ECO in the next session.
-Release 1.1 is not declared until the whole run has passed; the release
-1.0 figures below stand.
+its record's 3,156 and 3,870 came from log lines that undercount.
+
+A `make -k -j2 signoff` from a clean checkout of c2389a3 with an empty
+build (2026-12-23, 14:08 UTC, resumed from `build/` at 16:49) built both
+levels to GDS and signed off the engine (`SIGNOFF PASS lsd_engine`, 28
+checks, and 29 with `--release`): 1,280 hold buffers (the aim was 1,050
+at most), setup +21.8 ps at SS, hold +6.0 ps at FF, 47,685 cells, 32.5
+mW at TT. The top ended its ECO and fix stages with 0 router violations
+and 1,125 hold buffers (1.0: 3,893), setup +44.0 ps at SS and hold +8.2
+ps at FF on the fix stage's extraction. Release 1.1 is not declared:
+`make flat-timing` fails in `func` at SS with setup -175.6 ps and -76.4
+ps at two scan data pins in `u_engine_2`, the worst from the top's
+`scan_in[11]` port. Its input buffer (`BUFx4`) drives 64.2 fF of the
+top's wire to `u_engine_2`'s `scan_in[3]` pin, and the engine's first
+delay cell, about 18 um inside that pin, sees a slew of 844 ps after 283
+ps of wire and then takes 279 ps itself. The engine's timing view gives
+that pin no slew limit and a single setup value (-129.5 ps at SS), so
+the top's own sign-off, which times the engine by its view, neither
+flags the slew nor sees the slower cell. `make hier-clock` fails at FF
+too: `u_engine_1`'s return side sits at -0.0 ps against its window of 0
+to 20 ps. Both fixes are open; the top's own sign-off passed (`SIGNOFF
+PASS lsd_top`, 29 checks, and 30 with `--release`: setup +44.3 ps at SS,
+hold +8.2 ps at FF, 17,477 cells, 276.2 mW against 1.0's 278.9). The run
+also found two faults in the project's own checks, now mended: the
+engine's port budgets gave the reset and scan inputs the bank port's 20
+ps (`make handoff` failed; the engine was signed off again with the
+mended configuration, 29 checks with and without `--release`), and
+`flat_timing.tcl` stopped on infinite clock arrivals in `shift` (both
+corners then passed). The release 1.0 figures below stand.
 
 ## Release 1.0
 
