@@ -124,7 +124,7 @@ VIEW_FILES  := $(foreach corner,SS TT FF,$(VIEW_DIR)/lsd_engine_$(corner).lib $(
                $(VIEW_DIR)/lsd_engine.lef
 
 # The fast corner's clock file is written last
-$(eval $(call stage,views,$(ENGINE_DIR)/$(VIEW_ODB) $(VIEW_SPEF) $(VIEWS) $(ENGINE_SDC) flow/engine_views.tcl,views/lsd_engine_FF.port_clock,\
+$(eval $(call stage,views,$(ENGINE_DIR)/$(VIEW_ODB) $(VIEW_SPEF) $(VIEWS) $(ENGINE_SDC) flow/engine_views.tcl flow/view_limits.tcl,views/lsd_engine_FF.port_clock,\
 	for corner in SS TT FF; do \
 	    VIEW_CORNER=$$$$corner VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEW_SPEF) $(OPENROAD) flow/engine_views.tcl || exit 1; \
 	done))

@@ -277,9 +277,13 @@ with what was done.
        gives the pin no slew limit and a scalar setup, so the top sees
        neither the slew nor the slower cell.
      - high
-     - Open. ``make flat-timing`` fails in ``func`` at SS (-175.6 ps);
-       the top's sign-off, which uses the view, passes. Release 1.1 is
-       not declared on this run. Candidate fixes: a slew limit on the
-       view's input pins, a buffer at each engine scan input pin, or views
-       whose input constraints follow the slew.
+     - ``make flat-timing`` failed in ``func`` at SS (-175.6 ps) on the
+       run of c2389a3; the top's sign-off, which uses the view, passed.
+       Fix: every input of the engine's views but ``clk`` carries a
+       ``max_transition`` of 320 ps, the kit's limit
+       (``flow/view_limits.tcl``), so the top buffers such wires and its
+       sign-off checks the slew. Judged at the top's placement: 57 engine
+       inputs had been over 320 ps, 69 buffers more, and flat timing gave
+       ``u_engine_2``'s scan paths 200 to 215 ps more slack. Open until
+       ``make flat-timing`` passes on a release run.
      - Flat timing in ``func`` at SS (runs/2026-12-23-hold-recovery.rst).

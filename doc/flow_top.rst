@@ -220,7 +220,9 @@ and runs again only when they differ from those of its last successful run.
 The engine views are named by ``ENGINE_VIEWS`` (or ``ENGINE_LEF``,
 ``ENGINE_LIB_SLOW`` and ``ENGINE_LIB_FAST``), and default to the views that
 ``make engine-views`` writes from the engine's database, one corner a session,
-from the engine's functional SDC without its driving cell.
+from the engine's functional SDC without its driving cell. Every input but
+``clk`` carries a ``max_transition`` of 320 ps, the kit's own limit, which
+the top's repair meets and its sign-off checks (``flow/view_limits.tcl``).
 
 The response register captures from both engines of the east column in
 the same cycle. Left to the global placer, its flip-flops spread along the

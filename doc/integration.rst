@@ -76,6 +76,16 @@ and the top's SDC is read as a run-time copy without its
 ``set_driving_cell`` line. The top's views time each engine by the engine's
 hand-off view of the same corner and mode.
 
+``write_timing_model`` gives input checks and arcs as scalars, taken at the
+slew that the constraints put on each input, which without a driving cell
+is a sharp edge. Every input pin of a view but ``clk`` therefore carries a
+``max_transition`` of 320 ps, the limit that the kit gives every cell pin
+(``flow/view_limits.tcl``), so that the level above buffers its wires to
+it and its timing checks it. Within that limit the scalars can still be off
+by the slew's effect on the first cells inside; ``make flat-timing``
+measures what remains. The same limit is on the engine views that the top
+flow and its sign-off use.
+
 OpenSTA passes no clock edge through a clock gate whose test enable is held
 at 1, so with ``scan_en`` held high the chains that start or end behind a
 clock gate had no arcs (one ``scan_in`` and three ``scan_out`` pins of the

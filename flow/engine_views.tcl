@@ -39,6 +39,11 @@ read_sdc $::env(FUNC_SDC)
 
 write_timing_model -library_name lsd_engine_$corner $view_dir/lsd_engine_$corner.lib
 
+# A slew limit on every input but the clock (flow/view_limits.tcl)
+source $::env(FLOW_DIR)/view_limits.tcl
+set limited [view_limit_input_slew $view_dir/lsd_engine_$corner.lib $view_input_slew_ps {clk}]
+puts "engine_views: max_transition $view_input_slew_ps ps on $limited input groups"
+
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/lsd_engine.lef
 }

@@ -62,7 +62,7 @@ $(HANDOFF_DIR)/$(1)/$(1).pins.txt: $(HANDOFF_DIR)/$(1)/$(1).lef flow/handoff/pin
 	$(PYTHON_EXE) flow/handoff/pins.py $$< --out $$@
 
 $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1).odb $(HANDOFF_DIR)/$(1)/$(1).spef \
-		$(HANDOFF_OPEN) flow/handoff/liberty.tcl $(wildcard constraints/$(1).*.sdc) $(if $(3),$(3)%.lib)
+		$(HANDOFF_OPEN) flow/handoff/liberty.tcl flow/view_limits.tcl $(wildcard constraints/$(1).*.sdc) $(if $(3),$(3)%.lib)
 	@$$(call handoff_session,$(1)_$$*,HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$(handoff_mode) HANDOFF_CORNER=$$(handoff_corner),flow/handoff/liberty.tcl)
 	@test -s $$@ || { echo "$$@ was not written"; exit 1; }
 

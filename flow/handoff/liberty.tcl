@@ -86,6 +86,11 @@ set library ${level}_${mode}_$corner
 set view $level_dir/$library.lib
 write_timing_model -library_name $library -cell_name $level $view
 
+# A slew limit on every input but the clock (flow/view_limits.tcl)
+source $::env(FLOW_DIR)/view_limits.tcl
+set limited [view_limit_input_slew $view $view_input_slew_ps {clk}]
+puts "handoff: max_transition $view_input_slew_ps ps on $limited input groups"
+
 # Every signal pin carries an arc, but the clock, and scan_en where the
 # mode holds it constant
 set exempt [expr {$mode eq "func" ? {clk VDD VSS scan_en} : {clk VDD VSS}}]

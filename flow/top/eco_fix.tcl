@@ -70,8 +70,15 @@ set fix_cap_margin    0
 set fix_strip_near    0.15
 set fix_setup_margin  2
 set fix_hold_margin   8
-# A bank-port side within this much of its window's edges is mended
-set fix_window_margin 1.0
+# A bank-port side within this much of its window's edges is mended. The
+# stage reads the windows on the ECO's extraction against the engines'
+# mean arrivals from their views; make hier-clock reads them flat after
+# this stage has routed the data nets again. On the release 1.1 run of
+# c2389a3 the two differed by up to 1.0 ps (return_north_k2n_2 at -20.1
+# ps here, -19.1 ps on the extraction), and with a margin of 1 ps
+# u_engine_1's return side, left alone here, ended at -0.0 ps at FF in
+# make hier-clock. The margin is three times that difference.
+set fix_window_margin 3.0
 set fix_incremental_route 0
 # The ECO's clock step (flow/top/clock_groups.tcl) changes tap nets (a
 # pad at the head of a chain, a resized cell on the tap), which are then
