@@ -284,6 +284,20 @@ with what was done.
        (``flow/view_limits.tcl``), so the top buffers such wires and its
        sign-off checks the slew. Judged at the top's placement: 57 engine
        inputs had been over 320 ps, 69 buffers more, and flat timing gave
-       ``u_engine_2``'s scan paths 200 to 215 ps more slack. Open until
+       ``u_engine_2``'s scan paths 179 to 222 ps more slack. Open until
        ``make flat-timing`` passes on a release run.
      - Flat timing in ``func`` at SS (runs/2026-12-23-hold-recovery.rst).
+   * - H8
+     - Found on a working build of d0b8265, not by the review: the
+       engine view's clock-to-output arc is its late path, the engine's
+       late derate included, and the top reads hold on it as well. At the
+       top's tree stage at SS the arc to ``bank_rd_data[136]`` of
+       ``u_engine_0`` was 413.6 ps, the flat early path 373.3 ps, and that
+       return-side endpoint read +13.2 ps on the view and -18.7 ps flat.
+     - high
+     - Open. The top's later stages repair hold with margins of 8 ps and
+       more, and ``make flat-timing`` judges hold at SS and FF on the
+       final databases (+17.4 and +6.0 ps on the run of c2389a3). Views
+       with separate early arcs, or a top hold margin on engine outputs
+       derived from the late-to-early difference, are not yet tried.
+     - Flat timing in ``func`` at SS and FF (runs/2026-12-23-hold-recovery.rst).

@@ -575,3 +575,63 @@ second round went 6,943 and 969 violations and then stopped on DRT-1231
 (an ``SE`` pin of ``u_xbar_hop_1`` without an access point) after 3,177 s
 at the lowest priority. The route among fixed wires did not converge in
 these trials; the ECO and fix stages keep the full reroute.
+
+Engine inputs' slew limit and the window margin (d0b8265)
+=========================================================
+
+The flat miss of the third attempt came from the engine's timing views.
+``write_timing_model`` gives an input's checks as scalars at the slew
+that the constraints put on it, and the views are written without a
+driving cell, so they hold for a sharp edge; they gave the inputs no
+``max_transition`` either. The top therefore neither repaired nor checked
+the 844 ps slew that reached ``u_engine_2/scan_in[3]``. Each input of the
+views but ``clk`` now carries a ``max_transition`` of 320 ps, the limit of
+every cell pin of the kit (``flow/view_limits.tcl``, used by
+``flow/engine_views.tcl`` and the hand-off's ``liberty.tcl``).
+
+The limit was judged at the top's placement, on a working build of the
+engine (synthesis to tree of 5c7cd02, placed-engine views written with
+and without the limit) and the top's synthesis, floorplan, grid and
+placement against each, at 6 threads:
+
+===============================  ==============  ==============  ==============
+engine views                     no limit        320 ps          160 ps
+===============================  ==============  ==============  ==============
+nets buffered at placement       1,204           1,222           2,131
+buffers inserted at placement    3,961           4,030           6,082
+engine inputs over 320 ps (SS)   57              4               0
+engine inputs over 160 ps (SS)   1,883           1,808           0
+flat setup gain, u_engine_2      base            +179 to +222    +178 to +213
+===============================  ==============  ==============  ==============
+
+Without a limit the inputs over 320 ps were ``rst_n`` (6), ``scan_in`` (21)
+and ``bank_wr_data`` (30). The flat row gives the gain in setup slack on
+each of ``u_engine_2``'s four ``scan_in`` paths (ps), from ``sta`` in ``func`` at
+SS with both levels' wires estimated from placement and the engines at
+their tree stage; the top's clock was not yet built, so only differences
+between the columns count. 160 ps gained nothing over 320 ps on the scan
+paths and took 2,121 more buffers, so the kit's limit was taken.
+
+On the same working build with the routed engine (its views written with
+the limit), the top's tree stage (429 s at 6 threads) inserted 1,066 hold
+buffers, as in the third attempt, and flat timing with the top's wires
+estimated from placement (``make flat-timing``'s script with
+``FLAT_TOP_V`` and ``FLAT_TOP_SPEF`` pointed at the tree stage) put the
+worst ``scan_in`` path at +68.6 ps at SS (``u_engine_2/scan_in[3]``),
+against -175.6 ps on the third attempt's final databases. That session
+failed on other endpoints that the later stages repair: setup -17.1 ps on
+the output ``llr_valid`` and hold -18.7 ps at SS on 88 return-side
+endpoints. The worst of them, ``u_engine_0/bank_rd_data[136]`` to
+``north_chain[552]``, reads +13.2 ps at the top on the engine's view and
+-18.7 ps flat: the view's clock-to-output arc, 413.6 ps, is the late
+path (the engine's own late derate of 1.05 included), where the flat
+early path from the engine's clock pin to the port takes 373.3 ps. The
+top's hold on engine outputs is therefore read up to about 30 ps
+optimistic at SS on the views, which the later stages' hold margins and
+``make flat-timing`` have to cover (listed in doc/design_review.rst).
+
+The top's fix stage mended the bank-port sides that lay within 1 ps of
+their windows' edges on the ECO's extraction. On the third attempt
+``u_engine_1``'s return side, not mended, ended at -0.0 ps at FF in ``make
+hier-clock``, and the stage's reading differed from the flat one by up to
+1.0 ps (``return_north_k2n_2``). The margin is now 3 ps.
