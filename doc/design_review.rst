@@ -284,8 +284,10 @@ with what was done.
        (``flow/view_limits.tcl``), so the top buffers such wires and its
        sign-off checks the slew. Judged at the top's placement: 57 engine
        inputs had been over 320 ps, 69 buffers more, and flat timing gave
-       ``u_engine_2``'s scan paths 179 to 222 ps more slack. Open until
-       ``make flat-timing`` passes on a release run.
+       ``u_engine_2``'s scan paths 179 to 222 ps more slack. On the
+       route stage's extraction of the run of d0b8265 the worst
+       ``scan_in`` path was at +99.2 ps flat at SS. Open until ``make
+       flat-timing`` passes on a release run's final databases.
      - Flat timing in ``func`` at SS (runs/2026-12-23-hold-recovery.rst).
    * - H8
      - Found on a working build of d0b8265, not by the review: the

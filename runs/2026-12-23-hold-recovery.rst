@@ -635,3 +635,53 @@ their windows' edges on the ECO's extraction. On the third attempt
 ``u_engine_1``'s return side, not mended, ended at -0.0 ps at FF in ``make
 hier-clock``, and the stage's reading differed from the flat one by up to
 1.0 ps (``return_north_k2n_2``). The margin is now 3 ps.
+
+Release run, fourth attempt
+===========================
+
+``make -k -j2 signoff`` from a clean checkout of d0b8265 with an empty
+build began on 2026-12-23 at 23:42 UTC in a folder of its own, on a new
+machine of the same kind (the earlier builds were gone). Working builds
+and a CI run shared the machine during the engine's stages, so their
+times are longer than in the third attempt: synthesis 43 s, floorplan 7,
+grid 4, placement 147, tree 271, route 1,735, ECO 1,661, final 132 and
+views 96 s. d0b8265 changes nothing in the engine's stages up to its
+views, and ``signoff run signoff/lsd_engine.toml -j 8 --record`` (make)
+gave the third attempt's figures: ``SIGNOFF PASS lsd_engine: 27 passed``
+(``record`` not applicable, since ``--record`` writes the figures rather
+than comparing them), setup +21.8 ps at SS, hold +6.0 ps at FF, 7,656.8
+um2, 32.52 mW. ``signoff run signoff/lsd_engine.toml --release -j 3``,
+beside the top's route, ended ``SIGNOFF PASS lsd_engine: 28 passed``.
+
+The top's stages against the limited views: synthesis 6 s, floorplan 3,
+grid 3, placement 88 (repair buffered 1,173 nets with 3,875 buffers),
+tree 316 (1,066 hold buffers, as in the third attempt) and route 6,054 s
+beside the engine's two sign-off runs (detailed route 81.8 minutes: 8,039,
+918, 553, 49, 1, 1 and 0 violations). Global-route estimates: setup +21.7
+ps at SS, hold +17.9 ps at SS and -6.7 ps at FF, no slew pin over
+(third attempt: +23.9 and -4.1).
+
+Flat timing on the route stage's extraction (the ECO's first step
+writes ``5_route.spef``; the netlist was written from ``5_route.odb``)
+with the engines' final databases, by ``checks/flat_timing.sh`` with
+``FLAT_TOP_V`` and ``FLAT_TOP_SPEF`` pointed at them, beside the ECO:
+
+- ``func`` at SS: PASS, setup +12.1 ps (``u_engine_2``'s
+  ``bank_rd_data[126]`` to the output ``scan_out[11]``), hold +6.8 ps
+  (``u_scheduler.line_next[98]`` to ``[97]``). The worst ``scan_in`` path,
+  ``u_engine_2/scan_in[3]``, is at +99.2 ps, against -175.6 ps on the
+  third attempt's final databases.
+- ``func`` at FF: setup +155.8 ps, hold -8.0 ps on 10 top endpoints
+  (worst ``read_addr[1]`` to ``req_rd_addr[1]``), the misses that the
+  ECO's extraction read too (-8.0 ps) and that it repairs.
+
+Top ECO, begun at about 02:40 UTC. Its extraction read setup +31.1 ps at
+SS, hold +6.8 ps at SS and -8.0 ps at FF, 8 slew pins over (worst 448.2
+ps). Strip repeaters (12 for 8 loads over slew, 177 for 119 far engine
+loads) and the resizer made 445 new and 20 resized cells (17 hold
+buffers); estimates after repair: setup +35.1 ps at SS, hold +28.8 ps at
+SS and +10.2 ps at FF. The router began routing every signal net again
+at about 03:00 UTC. The session's landing stops the run in the ECO's
+router; it resumes from ``build/`` in the next session, where the ECO
+starts again, then the fix stage, the final stage, the GDS, the top's
+sign-off and the own checks.

@@ -300,3 +300,13 @@ was written.
      - 0
      - 7,657 (engine), 3,099 (top)
      - 2026-12-23-hold-recovery.rst
+   * - release 1.1 (fourth)
+     - both
+     - ``make -k -j2 signoff`` from a clean checkout of d0b8265 (engine views with a 320 ps input slew limit), 2026-12-23 23:42 UTC: engine ``signoff`` PASS (27, ``record`` written) and ``--release`` PASS (28), figures as the third; top routed clean; flat timing on the route stage's extraction: func SS PASS (+12.1 / +6.8 ps; worst ``scan_in`` path +99.2 ps), func FF hold -8.0 ps before the ECO; stopped in the top's ECO router, resumes from ``build/``
+     - +21.8 (engine), +21.7 (top, global route), +12.1 (flat, route stage)
+     - 0.0 (flat SS, route stage)
+     - +6.0 (engine, FF), -6.7 (top, FF, global route), -8.0 (flat, FF, route stage)
+     - n/a
+     - 0
+     - 7,657 (engine)
+     - 2026-12-23-hold-recovery.rst

@@ -46,7 +46,7 @@ that pin no slew limit and a single setup value (-129.5 ps at SS), so
 the top's own sign-off, which times the engine by its view, neither
 flags the slew nor sees the slower cell. `make hier-clock` fails at FF
 too: `u_engine_1`'s return side sits at -0.0 ps against its window of 0
-to 20 ps. Both fixes are open; the top's own sign-off passed (`SIGNOFF
+to 20 ps. The top's own sign-off passed (`SIGNOFF
 PASS lsd_top`, 29 checks, and 30 with `--release`: setup +44.3 ps at SS,
 hold +8.2 ps at FF, 17,477 cells, 276.2 mW against 1.0's 278.9). The run
 also found two faults in the project's own checks, now mended: the
@@ -54,7 +54,25 @@ engine's port budgets gave the reset and scan inputs the bank port's 20
 ps (`make handoff` failed; the engine was signed off again with the
 mended configuration, 29 checks with and without `--release`), and
 `flat_timing.tcl` stopped on infinite clock arrivals in `shift` (both
-corners then passed). The release 1.0 figures below stand.
+corners then passed).
+
+Both misses are now fixed in the flow (d0b8265). Every input of the
+engine's timing views but `clk` carries a `max_transition` of 320 ps, the
+kit's own limit for every cell pin, so that the top buffers such wires
+and its sign-off checks their slew (`flow/view_limits.tcl`; 69 more
+buffers at the top's placement, and at its tree stage the worst
+`scan_in` path read +68.6 ps flat at SS on estimated wires). The top's
+fix stage mends bank-port sides within 3 ps of their windows' edges
+rather than 1 ps. A fourth clean run, of d0b8265, began on 2026-12-23 at 23:42 UTC
+(`runs/2026-12-23-hold-recovery.rst`): its engine passed sign-off again
+with the third run's figures (27 checks, and 28 with `--release`), its
+top routed clean, and flat timing on the top's route-stage extraction
+passed in `func` at SS (setup +12.1 ps, hold +6.8 ps; the worst
+`scan_in` path at +99.2 ps), with hold at FF still -8.0 ps on ten top
+endpoints ahead of the ECO. The run stopped in the top's ECO and resumes
+from `build/` in the next session. Release 1.1 is declared only when it
+passes sign-off at both levels and every own check. The release 1.0
+figures below stand.
 
 ## Release 1.0
 
