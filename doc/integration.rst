@@ -285,8 +285,9 @@ event                                               cycle
 frame phase 0                                       *r* + 4
 ``vec_ready`` first high                            *r* + 4
 ``chan_ready`` first high                           *r* + 5
-``llr_data`` all zero while ``llr_valid`` is low    from the ninth
-                                                    cycle after reset
+``llr_data`` all zero while ``llr_valid`` is low    every cycle but
+                                                    *e* + 2 to *e* + 9
+                                                    for every low *e*
 ==================================================  ===================
 
 Reset discards every vector in flight and restores the default

@@ -145,8 +145,9 @@ bits          content
 [207:192]     tag of the vector
 ============  ======================================================
 
-``llr_data`` is all zero in every cycle in which ``llr_valid`` is low, from
-the ninth cycle after reset on.
+``llr_data`` is all zero in every cycle in which ``llr_valid`` is low, except
+in cycles *e* + 2 to *e* + 9 for every cycle *e* in which ``rst_n`` is low
+(section 6.1).
 
 Port behaviour
 ==============
@@ -300,10 +301,18 @@ port                dir    width  function
 ==================  =====  =====  ===============================================
 
 A configuration write (``bank_wr_sel`` = 2) carries the clamped budget in
-[5:0] and the scaling in [12:8]; its address is ignored, and
-``bank_wr_sel`` = 3 is ignored. A result word has the format of the LLR word.
+[5:0] and the scaling in [12:8]; its address and its other bits are ignored,
+and ``bank_wr_sel`` = 3 is ignored. After a reset the engine's budget is 32
+and its scaling 16. A result word has the format of the LLR word.
 A read request held in the input register in cycle *t* returns its word from
 the output register in cycle *t* + 2, and ``bank_rd_data`` is zero in every
 other cycle. A vector written in cycle *w* (held in the input register) has
 its result written to the result bank no later than cycle *w* + 160.
+The crossbar writes a vector to an engine at most once every 32 cycles, and
+a configuration only while none of the engine's results is still to be read.
+
+If ``rst_n`` is low at the engine in cycles *e* to *r* - 1, a request held in
+the input register in cycles *e* + 2 to *r* + 2 returns no word, and its bank
+write may or may not be made. ``bank_rd_data`` is zero in every cycle without
+a returning read from cycle *e* + 4 of the first reset on.
 

@@ -72,16 +72,19 @@ The detection functions are given in the next table. A candidate list is a
 Python list of ``(distance, bits)`` tuples in list order, where bit *k* of
 ``bits`` is LLR bit *k*.
 
-==============================================================================  =========================================
-function                                                                        result
-==============================================================================  =========================================
-``search(chan_values16, rx8, priors24, budget, list_size=12, trace=None)``      final candidate list
-``llr(candidates, priors24, scale)``                                            list of 24 LLRs, -127 to +127
-``detect(channel_word, vector_word, budget, scale, list_size=12, trace=None)``  LLR word with the vector's tag
-``bit_distances(candidates, k)``                                                ``(D1, D0)``, ``None`` for a missing value
-``real_matrix(values)``                                                         8x8 matrix T as lists
-``gray(x)``, ``pam(x)``, ``penalty(x, r, priors)``                              Gray index, 8-PAM value, prior penalty
-==============================================================================  =========================================
+=====================================================================================  =========================================
+function                                                                               result
+=====================================================================================  =========================================
+``search(chan_values16, rx8, priors24, budget, list_size=LIST_SIZE, trace=None)``      final candidate list
+``llr(candidates, priors24, scale)``                                                   list of 24 LLRs, -127 to +127
+``detect(channel_word, vector_word, budget, scale, list_size=LIST_SIZE, trace=None)``  LLR word with the vector's tag
+``bit_distances(candidates, k)``                                                       ``(D1, D0)``, ``None`` for a missing value
+``real_matrix(values)``                                                                8x8 matrix T as lists
+``gray(x)``, ``pam(x)``, ``penalty(x, r, priors)``                                     Gray index, 8-PAM value, prior penalty
+=====================================================================================  =========================================
+
+``LIST_SIZE`` is the list length of the RTL package, 8, read from it when the
+model is loaded.
 
 ``search`` runs exactly ``budget`` expansions and accepts any budget, so a
 test can let a search run to its end. ``detect`` uses the budget and scaling
@@ -136,7 +139,7 @@ in the order of the transfers at the ports.
 ================================  ==============================================
 method                            action
 ================================  ==============================================
-``LsdTop(list_size=12)``          state after reset
+``LsdTop(list_size=LIST_SIZE)``   state after reset
 ``write_channel(word)``           stores a channel word at its index
 ``configure(word)``               applies a configuration packet, clamped, and
                                   returns it
@@ -198,17 +201,17 @@ a feedback pass with the same seed has the same channel, received vector,
 index and tag.
 
 The next table gives figures measured on 200 seeds per SNR, without priors,
-at a budget of 32 and a scaling of 16.
+at a budget of 32, a scaling of 16 and a list of 8.
 
 =====  ===========  ============  =========  ==========  ============
 SNR    median d     bit value     clamped    other       bit errors
 (dB)   (units)      missing (%)   (%)        LLRs (%)    of entry 0 (%)
 =====  ===========  ============  =========  ==========  ============
-20     37           72.2          0.0        27.8        4.98
-25     66           70.6          7.6        21.8        1.83
-30     117          70.0          27.6       2.4         0.79
-35     208          69.8          30.1       0.1         0.44
-40     370          69.5          30.5       0.0         0.27
+20     37           76.1          0.0        23.9        4.85
+25     66           75.4          3.6        21.0        1.73
+30     117          74.9          22.4       2.7         0.77
+35     208          74.5          25.3       0.2         0.44
+40     370          74.5          25.5       0.0         0.27
 =====  ===========  ============  =========  ==========  ============
 
 The default of 35 dB gives a diagonal of a few hundred units, but almost every
@@ -285,7 +288,8 @@ store limit of level 6 raised to 4, the radius taken from the same
 expansion, truncating instead of floor division, scaling before the prior is
 subtracted, a vector address without the wrap at 64), and ran the suite on
 each copy. Every copy failed at least one test, and every one of the 43 tests
-failed on at least one copy.
+failed on at least one copy. The copies were made of the model with a list
+of 12, and the campaign has not been repeated with the list of 8.
 
 Worked example
 ==============
@@ -313,14 +317,14 @@ word           value
 =============  ======================================================================
 channel word   ``000000000000003401d038fe3ff5fed01e00100d003ff9ff001e009026030037``
 vector word    ``3476fbf1425e74c91893dd636a0ff881044000e7feb0093db70047f3a0a00100``
-LLR word       ``76fb817f7f7f81817f7f7f7f7fdf8181e37fe2d9817f20812ce5``
+LLR word       ``76fb817f7f7f81817f7f7f7f7fe88181e37fe2dd817f208121e5``
 =============  ======================================================================
 
-The final list is 5, 41, 44, 48, 50, 52, 57, 57, 59, 61, 61, 66 with bits
-8c1ee5, 8c1ee4, 8c1e64, 8c1ce5, 8c1eed, 8c0ce5, 8c1ea5, 8c1ce4, 8c1e65,
-8c1e6c, 8c1c64 and 8c1ee7. The LLRs for *k* = 0 to 23 are -27, 44, -127, 32,
-127, -127, -39, -30, 127, -29, -127, -127, -33, 127, 127, 127, 127, 127,
--127, -127, 127, 127, 127 and -127. For bit 0, D1 = 5 and D0 = 41, so
-t = -36 and E_0 = floor(12 * -36 / 16) = -27. Expansion 11 is the first with
-a finite radius (409, the list after expansion 9), and expansion 31 is a pop
+The final list is 5, 39, 41, 44, 48, 50, 52, 52 with bits 8c1ee5, 8c0ee5,
+8c1ee4, 8c1e64, 8c1ce5, 8c1eed, 8c0ce5 and 8c0ea7. The LLRs for *k* = 0 to
+23 are -27, 33, -127, 32, 127, -127, -35, -30, 127, -29, -127, -127, -24,
+127, 127, 127, 127, 127, -127, -127, 127, 127, 127 and -127. For bit 0,
+D1 = 5 and D0 = 41, so t = -36 and E_0 = floor(12 * -36 / 16) = -27.
+Expansion 10 is the first with a finite radius (264, the list after
+expansion 8). Expansion 30 is a pop at level 5, and expansion 31 a descent
 at level 4.

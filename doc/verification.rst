@@ -332,12 +332,16 @@ engine area (R7)                       not a bench item
 Readings of the Interface
 =========================
 
-The bench takes the following readings where the Interface leaves room:
+The bench takes the following readings where the Interface leaves room or
+where its check differs from the Interface:
 
-* ``llr_data`` is judged zero from cycle *r* + 8 of every reset, the ninth
-  cycle after the last low cycle *r* - 1, and not from *e* + 1 to *r* + 7.
-  The Interface gives the rule only from the ninth cycle after reset, and
-  this reading applies it to every reset, not only to the first.
+* ``llr_data`` is judged zero while ``llr_valid`` is low in every cycle but
+  *e* + 1 to *r* + 7 of a reset that is low from cycle *e* to *r* - 1. The
+  Interface excepts cycles *e* + 2 to *r* + 8 of such a reset (*e* + 2 to
+  *e* + 9 of every low cycle), so the bench leaves cycle *e* + 1 unjudged,
+  and it judges cycle *r* + 8, where a discarded vector's word may still be
+  on ``llr_data`` after a one-cycle reset. The bench's runs meet no such
+  word there.
 * A vector whose channel index was written only before the last reset is
   checked for its tag and output cycle only, because the Interface requires
   every index to be written again after a reset.
